@@ -1,0 +1,137 @@
+Chatham-RXB Design Review
+=========================
+
+The plan was checked against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own hazards.
+Each row below is a fault that a case showed, with its fix and the test or run that covers it.
+You find each run described in Chatham-RXB Specification, section Verification.
+A second check worked four further cases through the plan, and they follow in their own table.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A streaming VC meets two cycles of low ready. O and S are full, the next flit is dropped, and a rewind to the oldest unaccepted flit reads the two held flits again, so they are delivered twice.
+     - serious
+     - Each chain has a delivery pointer that advances when the output stage takes a flit, and a rewind goes back to the delivery pointers.
+     - backpressure (ready low for 1, 2 and 3 cycles, exactly-once check), scheduler model variant ``sched_dr1``
+   * - DR-2
+     - A pointer read issued before a rewind returns after it and overwrites the rewound read pointer, so flits are skipped and their slots leak. A second old arrival during the same back-pressure rewinds again and puts the VC out of order.
+     - serious
+     - An epoch bit travels with every read, pointer return and in-flight record, and anything of an old epoch is discarded before the output stage tests for room.
+     - scheduler model variants ``sched_dr2a`` and ``sched_dr2b``, backpressure (both counterexamples, random ready on backlogged VCs)
+   * - DR-3
+     - In a row-3 bank a meta write booked in row-0 time and a pointer read of an older flit fall on the same real edge, and a chain breaks.
+     - serious
+     - The meta SRAM is booked in real time with writes first, and a pointer read that collides waits with its data read.
+     - partition assertion of one operation per SRAM per cycle, drain (row-3 counterexample), scheduler model variant ``sched_dr3``
+   * - DR-4
+     - Credits go out for a slot that is not yet back in its map, or every free slot lies in one bank, and a credited flit finds no slot.
+     - serious
+     - The credit rule counts slots in transit, a slot is free only once its bank reports it back in the map, and each bank keeps a queue of offered slots supplied at one a cycle.
+     - poolfull, assertion that allocation never lacks a slot, credit model
+   * - DR-5
+     - A reset in mid-traffic lets a partition's clock gate close before the partition sees its reset, so stale state survives and control outputs stay unknown after power-up.
+     - serious
+     - Gate enables are forced open during reset and the 16-cycle window, and the partitions' reset registers run on the ungated trunk.
+     - reset (mid-traffic, flit in the first cycle after the window), four-state simulation
+   * - DR-6
+     - An isolated flit is accepted, the pool empties and the partition clock stops before the free reaches the map, so one slot leaks in every idle period.
+     - serious
+     - The gate stays open for 24 cycles after any command to the partition.
+     - idle (free count back to U after every gap)
+   * - DR-7
+     - A VC moves to another port while its consumer holds two of its flits, and later flits overtake them. A VC that streams always has a read in flight, so its move never applies.
+     - serious
+     - While a move is pending nothing more of the VC is issued, and the move applies when every issued flit has been transferred.
+     - config (move of a streaming VC under back-pressure)
+   * - DR-8
+     - A spine register feeds a partition register 20 um away. At the fast corner the hold need of about 53 ps meets 47 to 55 ps of clock-to-output on about 4,300 endpoints.
+     - serious
+     - Every partition input has a minimum input delay of -30 ps, which puts its first register at least 30 ps behind the pin.
+     - partition port budgets, flat hold timing at the fast corner
+   * - DR-9
+     - The partition units summed to 20,000 cells, and the output stages alone need about 8,300.
+     - minor
+     - Hold and repair buffers are itemized, the output stages are 8,500 cells, and the first synthesis counts decide NUM_VC.
+     - first synthesis cell count (15,532 a partition, 48,821 for the top at 8 VCs)
+   * - DR-10
+     - About 2,100 bus bits cross the spine at the north end and needed 80% of the tracks over row 3 and the north end.
+     - minor
+     - The crossing also uses M6 over row 2.
+     - global-route congestion of the top, bus plan
+   * - DR-11
+     - At NUM_VC = 6 a reservation above 127 cannot go out in one batch.
+     - minor
+     - Counts saturate at 127 and the rest follows in later batches. With the 64-credit window a count no longer exceeds 64.
+     - reset at NUM_VC = 6 (credits granted)
+   * - DR-12
+     - After a reset the link layer could keep sending on credits from before it.
+     - minor
+     - ``rst_n`` resets the whole clock domain, the link layer's credit counters included, and ``crd_init`` marks the first batch.
+     - reset (link model checks ``crd_init``)
+   * - DR-13
+     - A VC streaming at its borrow limit takes back every freed shared slot, so another VC's reservation increase never completes.
+     - minor
+     - Pending increases have first claim on freed shared slots, and no VC borrows while one is pending.
+     - config (increase while another VC streams at its limit), credit model variant ``credit_claim``
+   * - DR-14
+     - The rule "written in the last four cycles" did not match the idle-channel read.
+     - minor
+     - A read is fresh when it is issued at most r cycles after the allocation.
+     - idle (all eight banks)
+   * - DR-15
+     - A write station of 530 bits was narrower than the write port.
+     - minor
+     - The station is about 560 bits, command included.
+     - workload (every flit's data, type and VC checked)
+   * - DR-16
+     - Four chains against a four-cycle pointer loop leave no cycle to recover a read lost to a write or another port.
+     - minor
+     - None, because the requirements fix both numbers. A single VC drains at one flit a cycle only while nothing else takes its banks.
+     - drain (link idle and link writing), workload (throughput)
+   * - raised
+     - The 470 ps and 375 ps output delays seemed to ignore the insertion delay from the south clock entry. Not a fault, because the port budgets count from the mean clock arrival at the port registers.
+     - none
+     - The top's port registers are kept within the sign-off's spread of each other.
+     - top port timing at sign-off
+
+.. list-table:: Cases of the second review
+   :header-rows: 1
+   :widths: 6 34 6 8 24 22
+
+   * - ID
+     - Failing case
+     - Held
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With every shared slot lent, a VC inside its reservation frees a slot. Its term max(O + G, R) does not fall, the in-transit count rises by one, and the pool is overcommitted by a slot. Topping the VC up to its reservation hides this from the sum.
+     - yes
+     - serious
+     - Each VC counts its own slots in transit, and its claim is K = O + G + P + T. The rule sum max(K, R) <= U holds, and a VC is topped up only while K < R.
+     - poolfull (one bank's free path held), credit model variant ``credit_transit``, invariant assertion
+   * - R2-2
+     - A consumer takes one flit every 20 cycles from a port with three backlogged VCs. Each accept lets a burst of reads issue, all but the first are dropped, and the round robin comes back to the same VC, so the other two are never delivered.
+     - yes
+     - serious
+     - After a drop the port's round robin points at the dropped flit's VC.
+     - slowready (2 to 8 backlogged VCs), scheduler model
+   * - R2-3
+     - Every reservation is lent out as credit, and 100 slots are moved from an idle VC to another. The idle VC never uses or returns its credits, so the increase never completes.
+     - yes
+     - serious
+     - Each VC holds at most 64 credits, and a reservation write is rejected when the sum of reservations would exceed U - NUM_VC x 64.
+     - config (move from an idle VC, writes at and above the limit), credit model variant ``credit_limit``
+   * - R2-4
+     - A port that stops issuing while its skid register is occupied loses about eight cycles after each single cycle of low ready, so with one such cycle in 20 it falls to about 300 Gb/s.
+     - yes
+     - serious
+     - The port withholds one issue for each cycle in which its output flit is not taken.
+     - slowready (one port sustained, ready low one cycle in 20)

@@ -1,0 +1,565 @@
+Chatham-RXB Specification
+=========================
+
+Chatham-RXB is the receive virtual-channel buffer of one scale-up link port.
+It takes at most one 64-byte flit a cycle from the link layer after FEC and CRC, keeps it in a pool of 2,048 flit slots striped over eight banks, and delivers each virtual channel (VC) in order on one of four consumer ports.
+It runs on one clock, ``clk``, at 1.0625 GHz (period 0.941 ns) in ASAP7.
+The clock is the 106.25 Gb/s lane rate over 100, so the buffer can take 544 Gb/s against the 425 Gb/s of the x4 port.
+
+The design has two levels.
+Eight copies of the hardened partition ``rxb_bank`` (``u_bank0`` to ``u_bank7``) hold the SRAMs, the error correction, the free-slot maps and the read buses.
+The top ``rxb_top`` holds the spine between the two columns of partitions, the south end at the link layer and the north end at the consumers.
+The ports, the registers and the outcome of every case in which requests meet are given in Chatham-RXB Interfaces.
+This document gives you the structure, the timing, the floorplan and the budgets behind them.
+
+Data flow
+---------
+
+A flit enters at the south end.
+The ingress register captures it, and the credit manager checks that its VC exists and holds a credit.
+The allocator gives an accepted flit a slot and appends it to one of the four chains of its VC.
+The write command and the flit then move north through one spine station a row, and the bank that holds the slot writes the flit.
+A flit on VC 0 is a configuration request, and the configuration decoder puts its response in its place, so the response is stored and delivered like any other flit.
+
+Each consumer port has a scheduler, which picks a VC, follows its chains and issues reads.
+A read takes a flit from the four data SRAMs of its bank, corrects it and merges it into one of four read buses.
+The buses pass north through every partition of a column, one register stage a row, so the dequeue crossbar is distributed over the partitions.
+At the north end each consumer port merges the west and east copies of its bus into an output register and a skid register.
+When the consumer accepts a flit, its slot is freed and goes back to its bank's free map.
+The credit manager counts the slot as free again once it is in the map, and returns credits to the link layer in a batch every 16 cycles.
+
+A slot is 11 bits, ``{bank[2:0], index[7:0]}``, and bank b sits in row b/2 (row 0 is south) on side b%2 (0 west, 1 east).
+A flit is stored whole in one bank, as four 128-bit words in the four data SRAMs at one index.
+The meta SRAM at the same index holds the check bits of the four words, the next pointer, the flit type and the VC.
+Every chain owns one empty tail slot, so the usable pool is U = 2,048 - 4 x NUM_VC slots (2,016 at 8 VCs).
+
+.. table:: Units and their cell estimates (to be replaced by the first synthesis counts)
+
+   ==========  ===========================================  ====================================================================  =======
+   Level       Unit                                         Job                                                                   Cells
+   ==========  ===========================================  ====================================================================  =======
+   top         ingress (south end)                          port registers, VC and credit check, configuration steering           1,500
+   top         write stations (spine)                       one station of about 560 bits a row                                   2,500
+   top         allocator and chain tables (spine centre)    chain choice, read, delivery and tail pointers, recent-write record,  2,500
+                                                            offered-slot queues, bank choice
+   top         schedulers and bank arbiter (spine centre)   VC choice for each port, chain order, pointer loop, bookings,         2,500
+                                                            in-flight records
+   top         credit manager and configuration decoder     claims, grants, batches, registers, responses                         1,500
+   top         output stages (north end)                    west and east merge, output and skid registers, drop and rewind       8,500
+   partition   write pipeline                               input register, four SEC-DED encoders, meta word, SRAM write          3,500
+   partition   read pipeline                                pointer read and correction, check-bit delay, four decoders           5,500
+   partition   bus stations                                 merge of the bank's data into each passing bus                        6,000
+   partition   free-slot map                                256-bit map, one offer a cycle, up to four frees a cycle              2,500
+   partition   control, clock gates, scan                                                                                         2,500
+   partition   hold and repair buffers                                                                                            4,000
+   ==========  ===========================================  ====================================================================  =======
+
+The partition units add up to 24,000 cells and the top's to about 19,000, against the required estimates of 24,000 and 18,000.
+The first synthesis at 8 VCs gave 15,532 cells (3,671 flops) for a partition and 48,821 cells (11,358 flops) for the top, so the partition is below its estimate and the top far above it.
+
+Pipeline
+--------
+
+Edge n is the rising edge that starts cycle n.
+A decision made in cycle n is held in registers from edge n+1.
+The table follows one flit on an idle channel whose slot lies in row r.
+
+.. table:: Idle-channel flit in row r
+
+   ======  ==================================================================================
+   Edge    Event
+   ======  ==================================================================================
+   E1      ingress register captures the flit, credit check and allocation follow in cycle E1
+   E2      allocation registered, chain tables updated, flit visible to the scheduler
+   E3      read issued (issue register), write command captured by the row-0 partitions
+   E3+r    write command captured by the row-r partition
+   E4+r    data and meta SRAM write
+   E5+r    data SRAM read
+   E6+r    partition read register
+   E7+r    corrected flit merged into the bus station of row r
+   E10     bus station of row 3
+   E11     output register, which is the consumer port register
+   E12     consumer samples ``consk_valid`` with the flit
+   ======  ==================================================================================
+
+A flit written in row r joins its bus at E7+r and then needs 3 - r more stations to reach row 3, so it reaches the north end at E10 in every row.
+The count from the edge that samples ``rx_valid`` (E1) to the edge at which the consumer first samples the flit (E12) is 11 cycles.
+The requirement allows 13 cycles, ports and SRAM write and read included, so two cycles are spare.
+They are kept for a register stage that layout may force.
+Such a stage must be added at the north end, where it delays every row alike, because a stage between rows would break the equal read latency on which the bookings below rely.
+The idle-channel testbench run must measure 11 cycles in every bank.
+
+The read issued at E3 is decided in cycle E2, one cycle after the allocation, so on an idle channel a flit in rows 1 to 3 is always read fresh (see `Time frames and bookings`_).
+
+The pointer loop is four cycles in every row, because the meta SRAM is read at the same latency in every row:
+
+==========  ======================================================================
+Edge        Step
+==========  ======================================================================
+t           issue register at the spine centre drives ``pr_valid`` and ``pr_index``
+t+1         pointer read command register in the partition
+t+2         meta SRAM read
+t+3         pointer register (corrected next pointer) drives ``ptr_next``
+t+4         issue register, decided in cycle t+3 with the returned pointer
+==========  ======================================================================
+
+In cycle t+3 the scheduler uses the returning pointer directly, as if it had already arrived, so the next read of the chain issues at t+4.
+A VC visits its four chains in order, so it can issue one read a cycle, and a single VC drains at one flit a cycle.
+The loop has no slack.
+A read that loses its bank to a write or to another port costs the VC a cycle, and the drain run measures the rate with the link idle and with the link writing.
+The loop's two long wires, from the issue register to the partition and back to the scheduler, each run at most about 230 um (see `Floorplan`_), and each gets one cycle.
+
+Time frames and bookings
+------------------------
+
+The allocator, the schedulers and the bank arbiter decide in row-0 time.
+Every data-SRAM operation in row r takes place r cycles after the same decision would act in row 0, because the write stations and the read-command delays both add one register a row.
+The read buses add one station a row as well, so the four buses never collide and each VC stays in order.
+The meta SRAM is the exception.
+The pointer read uses it at the same real edge in every row, while writes and fresh reads use it in the row's own frame, so the meta SRAM is booked in real time.
+
+The arbiter applies these rules to a read of slot X in bank b (row r) decided in cycle m:
+
+1. A data SRAM takes one operation per row-0 cycle. When an allocation in cycle m writes bank b, no read of bank b issues in cycle m. Writes come first because the link cannot be stalled.
+2. A bank takes at most one read a cycle. When two ports pick the same bank, the port with the highest rotating priority issues.
+3. An allocation decided in cycle a books the meta SRAM of its bank at real edge a+3+r.
+4. The read is fresh when X was allocated in cycle m-d with 1 <= d <= r. A fresh read takes its next pointer from the allocator's recent-write record (three deep), makes no pointer read, reads the meta word together with the data, and books real edge m+3+r.
+5. Any other read makes its pointer read at real edge m+3 and cannot issue when that edge is booked.
+
+A read that cannot issue stays eligible and tries again in a later cycle, its data read and pointer read together.
+Rule 4 follows from rule 3, because a normal pointer read at m+3 comes after the meta write at a+3+r only when m-a > r.
+In row 0 no booking is needed, because rule 1 already keeps a pointer read off the bank being written.
+As an example, in ``u_bank6`` (row 3) a flit allocated in cycle 1 writes its meta word at edge 7, so an older flit of that bank decided in cycle 4 cannot make its pointer read at edge 7 and waits.
+
+Chains, epochs, drop and rewind
+-------------------------------
+
+Each VC v keeps four chains c = 4v + j (j = 0 to 3), and its flits go to chains 0, 1, 2, 3, 0 in arrival order.
+A reader that visits the chains in the same order therefore sees the VC in order.
+An arriving flit is written into the tail slot X of its chain with a pointer to a freshly allocated slot Y, which becomes the new tail, so one SRAM write per flit builds the list.
+After reset the tail of chain c is slot ``{c % 8, c / 8}``.
+Each bank holds back indices 0 to TAILS_PER_BANK - 1 (TAILS_PER_BANK = ceil(4 x NUM_VC / 8)) at reset, and for an odd NUM_VC the top frees the surplus indices during the reset window.
+
+Each chain keeps a tail, a read pointer that advances when a read issues, and a delivery pointer that advances when the output stage takes a flit of the chain.
+Each VC keeps a write, a read and a delivery chain counter, the count of flits written and not yet issued in this epoch, the count of flits held (written and not yet taken), and an epoch bit.
+
+A read takes eight cycles to reach the output stage, and the consumer interface is valid/ready, so the schedulers issue reads speculatively.
+A slot is freed only when the consumer accepts its flit.
+Each output stage has an output register (O) and a skid register (S), and in every cycle it works in this order:
+
+1. A flit leaves O when ``consk_ready`` is high, and S moves up.
+2. An arrival whose epoch differs from its VC's current epoch is discarded.
+3. An arrival of the current epoch is taken into the first free register, and its chain's delivery pointer advances.
+4. An arrival that finds O and S both full is dropped, and its VC is rewound.
+
+A rewind sets the VC's four read pointers back to their delivery pointers and its read chain counter to the dropped flit's chain, flips its epoch, and points the port's round robin at the VC, so that the VC is served first.
+The epoch travels with every read, pointer return and in-flight record, so reads and pointers issued before the rewind are discarded and cannot overwrite the rewound pointers.
+Setting the round robin back to the dropped VC keeps every backlogged VC moving when a slow consumer causes a drop after every accept.
+
+To avoid most drops, a port withholds one issue for each cycle in which O holds a flit that the consumer does not accept.
+A counter per port adds one for each such cycle and subtracts one for each cycle in which it is nonzero, and the port issues nothing while it is nonzero.
+With ready low for one cycle in twenty, a port then loses only that cycle.
+A port that simply stopped while S was occupied would lose about eight more after each such gap.
+A gap of two or more cycles can still drop a flit, and the rewind then repeats up to eight cycles of reads.
+
+A change of a VC's consumer port is held pending.
+While it is pending nothing more of the VC is issued, and it takes effect when no in-flight read, O or S of the old port holds a flit of the VC.
+An uncorrectable next pointer stops its VC, because the rest of the chain is lost.
+The VC then issues nothing more and gets no credits, a sticky status bit is set, and only a reset clears it.
+
+Credits
+-------
+
+The credit manager keeps these counts for each VC v:
+
+======  ===================================================================================
+Count   Meaning
+======  ===================================================================================
+O       occupancy, slots holding flits of v that no consumer has accepted yet
+G       credits sent to the link layer and not yet used by an arriving flit
+P       credits granted and not yet sent
+T       slots of v freed by a consumer and not yet back in their bank's map
+K       claim, O + G + P + T
+R       reserved region of v (register RESERVE)
+C       slots that v may borrow beyond R (register BORROW)
+======  ===================================================================================
+
+The manager holds sum over v of max(K, R) <= U at every cycle.
+Every slot that is occupied, credited or on its way back is in some claim, so the pool is never overcommitted, and every credited flit finds a slot.
+Each VC keeps its own T, because a VC below its reservation that frees a slot would otherwise leave its term unchanged while the pool loses that slot until it is back in the map.
+A slot counts as free again only when its bank has put it back in the map.
+The manager tracks this with a delay line that matches the free path exactly and checks it against ``fs_freed``.
+
+Each VC may hold at most W = 64 credits, G + P <= W.
+Sixty-four credits cover the 16-cycle batch period, up to 16 cycles from a grant to its batch, and about 32 cycles of the link layer's own round trip from ``crd_valid`` to the flit at ``rx_valid``.
+A single VC therefore streams at one flit a cycle when that round trip is at most 32 cycles.
+Because G + P <= W, a batch count never exceeds 64, so the saturation of ``crd_count`` at 127 never acts.
+
+A batch is presented every 16 cycles, in the cycle where a free-running four-bit counter wraps.
+Within each period the manager works through the VCs one a cycle, in a pipeline of five stages (pick, sums, rooms, budget, update), and computes each VC's grant:
+
+* reservation room = max(0, R - K)
+* borrow room = min(C - max(0, K - R), budget), or 0 while any increase is pending
+* grant g = min(W - G - P, reservation room + borrow room, 127 - P)
+
+The budget is U - sum max(K, R), reduced by each grant of the period.
+The sum may be pipelined, because a lagging sum can only overstate the claims.
+A pending reservation increase of a VC is applied in that VC's budget stage once the budget covers it.
+A configuration write to the RESERVE or BORROW register of a VC cancels that VC's grant of the period if the grant is still in the pipeline.
+A VC is therefore topped up to its reservation in the batches after a free, so no VC is locked out of its reservation, and it borrows from the shared region S = U - sum R only up to C.
+No credit is ever taken back, and a stopped VC gets no grants.
+
+A reservation decrease applies at once, and credit already sent above the new reservation counts as borrowed.
+An increase is pending until the budget covers it, and while it is pending no VC borrows.
+A write is rejected when the new sum of reservations would exceed U - NUM_VC x W (1,504 at 8 VCs), or when it sets R of VC 0 below 4.
+This limit lets every increase complete while the consumers accept flits.
+Once borrowing stops, each claim falls to at most max(R, W) <= R + W, so the budget reaches at least U - sum R - NUM_VC x W, which covers the increase.
+Without the window, an idle VC could keep its credits forever and block an increase elsewhere.
+
+A flit for a VC with no outstanding credit, or for a VC at or above NUM_VC, is dropped at ingress, counted in DROPPED, and never reaches the pool.
+
+Each bank keeps the allocator supplied with offered slots, one a cycle, in a queue of six.
+From the allocator's take of a slot to a new offer from that bank usable at the spine is four cycles, so six entries let the allocator take a slot every cycle even when every free slot lies in one bank.
+The allocator asserts that it never lacks a slot for a credited flit.
+
+Memories and error protection
+-----------------------------
+
+.. table:: SRAMs in each partition (40 in the design)
+
+   ===========  =========================  ======================  =====  ================
+   Use          Macro                      Wrapper                 Count  Size (um)
+   ===========  =========================  ======================  =====  ================
+   flit data    ``fakeram_256x128``        ``rxb_sram_256x128``    4      16.72 x 84.00
+   meta word    ``fakeram_256x64``         ``rxb_sram_256x64``     1      16.72 x 42.00
+   ===========  =========================  ======================  =====  ================
+
+Each SRAM has one read/write port and takes one operation a cycle.
+Each 128-bit data word has a (137,128) SEC-DED code (eight Hamming bits and an overall parity bit), whose check bits are kept in the meta word.
+The meta word protects its own 53-bit payload with a (60,53) SEC-DED code, and its layout is in Chatham-RXB Interfaces, section Partition ports.
+A single-bit error is corrected and counted.
+A double-bit error is delivered with ``consk_err[1]`` set and counted, and the flit's data and type are then not reliable.
+An uncorrectable next pointer stops the VC.
+
+The kit's behavioural SRAM models OR write data into the array, so simulation uses the project's own model of each macro, which also lets the testbench inject bit errors.
+The kit gives the macros a single typical timing model (218 ps clock to output, 50 ps setup), so every timing figure that goes through an SRAM is an estimate.
+
+Clocking, reset and test
+------------------------
+
+There is one clock domain, shared with the link layer.
+``clk`` enters at the south end, beside the link layer, and its trunk runs up the spine.
+Each partition's clock passes through its own clock gate (``rxb_clock_gate``) in the spine, beside that partition's clock pin, so only the trunk runs ahead of the gates.
+The gate's enable is a register on the ungated clock, and it is high while any of these holds:
+
+* reset is asserted, or the 16-cycle window after it lasts (DR-5)
+* the pool holds a flit, or a read is in flight anywhere
+* a command (write, read, pointer read, take or free) was driven to that partition, or the window ended, in the last 24 cycles (DR-6)
+* ``rx_valid`` was high in the previous cycle
+
+The last condition opens every gate from the ingress register, so a partition's clock runs before the first write reaches it at E3.
+Eight cycles would cover the three row delays of the spine and the partition's four-cycle read pipeline.
+The hold is 24 cycles because a gated register keeps its value, and every pulse that a partition drives (offers, pointer results, frees, error events) must have returned to 0 before its clock stops.
+The partitions' reset registers run on the ungated trunk, so a partition always sees its reset.
+Registers inside both levels are also gated by their own enables.
+The ingress data register loads only while ``rx_valid`` is high, because it would otherwise clock 512 flops in every idle cycle.
+
+The eight partition clock pins are balanced within 15 ps, and the top's registers meet the partitions' internal clock latency within 20 ps.
+Port budgets count from the mean clock arrival at the top's port registers, so the insertion delay from the south clock entry cancels, and those registers are kept within the sign-off's spread of each other.
+Balance alone does not close hold where a spine register feeds a partition register 20 um away.
+At the fast corner, 5% OCV, 20 ps of skew, 8 ps of uncertainty and the flop's hold time need about 53 ps, against 47 to 55 ps of clock-to-output.
+Every partition input therefore carries a hold budget that puts its first register at least 30 ps behind its pin at the fast corner (see `Port budgets`_).
+
+``rst_n`` is asynchronous at the top.
+The reset synchronizer (``rxb_reset_sync``, two flops) gives the top's synchronous reset, and each partition gets its own ``rst_n`` from a register stage in the top, one cycle later.
+While reset is asserted, and for 16 cycles after the synchronized release, the top ignores ``rx_valid`` and ``consk_ready`` and holds ``consk_valid`` and ``crd_valid`` low.
+Chatham-RXB Interfaces, section Reset, gives the exact cycles.
+
+Scan uses mux-D flops with synchronous reset.
+``scan_en`` opens every clock gate through its test enable and holds every SRAM's enable low.
+Shift runs at 100 MHz (10 ns).
+Every partition has four chains, and the top stitches them with its own flops into sixteen chip chains of at most 4,000 flops each.
+
+.. table:: Scan chain lengths (flops from the first synthesis, chains estimated)
+
+   ===========  ======================================================================  =======
+   Item         Basis                                                                   Flops
+   ===========  ======================================================================  =======
+   partition    first synthesis                                                         3,671
+   top          first synthesis at 8 VCs                                                11,358
+   design       8 partitions and the top                                                40,726
+   chip chain   two partition chains and a sixteenth of the top                         2,546
+   ===========  ======================================================================  =======
+
+A full load of about 2,550 flops takes 26 us at 100 MHz, and every chain stays well under 4,000 flops.
+
+Floorplan
+---------
+
+The floorplan is four mirrored pairs of identical partitions on either side of a vertical spine.
+Link ingress and credit return are on the south edge, and the consumer ports are on the north edge, toward the NoC.
+Partitions route M1 to M5 and leave M6 and M7 to the top.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is 3:2, wider than tall, at 46% utilization, counting cells, taps and macros over the core.
+Until the first synthesis gives the real cell area, this specification assumes about 0.2 um2 per ASAP7 cell.
+When you have the measured area, you recompute the outline in the same way, and the outline is fixed from it at RTL freeze.
+
+================================  ========================================  ===========
+Item                              Basis                                     um2
+================================  ========================================  ===========
+data SRAMs                        4 x 16.72 x 84.00                         5,617.9
+meta SRAM                         1 x 16.72 x 42.00                         702.2
+standard cells                    24,000 x 0.2 (assumption)                 4,800.0
+total                                                                       11,120.2
+core at 46%                       11,120.2 / 0.46                           24,174
+outline 3:2                       width sqrt(1.5 x 24,174), height 2/3      190.4 x 126.9
+================================  ========================================  ===========
+
+The outline is 190.404 um (3,526 sites of 0.054 um) by 126.90 um (470 rows of 0.27 um), which gives 46.0%.
+The partition grid has no ring, so the core fills the outline.
+
+The first synthesis of the partition gave 15,532 cells and 2,247 um2 of cell area, about 0.145 um2 a cell.
+Placement then adds repair and hold buffers, taps and the clock tree, which raise utilization by about 7 to 10 points (estimate), and the 24,000-cell figure already counts 4,000 of these.
+Utilization is measured on the placed and repaired partition, so you size the outline from that area and not from the synthesized area alone.
+The height matters beyond the area, because the 84 um data SRAMs block M1 to M4 and every horizontal wire passes above or below them (see below).
+
+The partition is drawn with its spine side on the east.
+The west column is placed R0 and the east column MY, so both columns face the spine.
+The four data SRAMs stand in two pairs in the middle band, and each pair faces a shared channel that holds the encoders and decoders of its two words.
+The meta SRAM sits between them and the spine-side logic.
+The SRAMs block M1 to M4 and put their pins on M4, so every horizontal wire between the spine-side logic and the data SRAMs runs in the 42.9 um left above and below them.
+The write words (about 550 wires) go west along the south band, and the corrected read words come back along the north band, where the bus stations lie beside their output pins.
+M2 and M4 give about 48 horizontal tracks per um, so at a height of 126.9 um each band of about 21 um is half used by these wires.
+At 112 um the bands shrink to 28 um in all and the same wires need about 80% of their tracks, which leaves too little for the cells below them.
+
+About 640 pins (write, read, pointer, free-slot, error, clock, reset, row and scan) are on the spine side on M4.
+At three tracks (0.144 um) apart they take 92 um of the 126.9 um edge, and the pointer pins sit near the middle of the edge.
+Each read bus edge has 2,084 pins (four buses of 512 data bits, 4 VC bits, 2 type bits, 2 error bits and a valid).
+At two M5 tracks apart they would need 200 um, more than the edge, so they take every M5 track, or share M3 where no SRAM lies below, over about 100 um of the edge.
+Bit i of each north pin lies directly above bit i of the south pin, so the wires in the channels between rows are straight.
+The bus crosses the SRAMs on M5 and uses 2,084 of the 3,966 M5 tracks, 53%, which the partition's global route must confirm.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+=====================  ==========  ========================================================================
+Region                 Size (um)   Basis
+=====================  ==========  ========================================================================
+partition columns      2 x 190.4   partition outline
+spine                  40          vertical tracks, below
+row channels           3 x 10      straight bus wires, below
+partition rows         4 x 126.9   partition outline
+south end              30          ingress and credit registers beside their pins
+north end              40          output stages and part of the bus crossing, below
+die                    420.8 x     width 2 x 190.4 + 40, height 30 + 4 x 126.9 + 3 x 10 + 40
+                       607.6
+=====================  ==========  ========================================================================
+
+The spine is a placement region of the top, not a channel.
+At its busiest section it carries about 1,100 vertical wires: the 560-bit write stations, the pointer, read, free-slot and error wires of eight partitions, and the frees.
+A 40 um spine has 2,569 vertical tracks on M3, M5 and M7, so these take 43%.
+The first synthesis gave the top 6,863 um2 of cells in all, which would fill less than a third of the spine's 21,500 um2 even if every cell stood there, so the spine is sized by its wires.
+
+Between two rows of one column nothing but the straight bus wires crosses, so a row channel needs no routing tracks.
+It is 10 um, which keeps 2 um of halo on each partition edge and leaves room for the top's tap and filler rows, and stays within the 12 um limit.
+The partitions' outer edges lie on the die edge and carry no pins.
+
+The south end holds the ingress and credit port registers, the reset synchronizer and the clock entry.
+Its cells are about 300 um2, so its height is set by wiring.
+The 519 ingress pins stand on M5 and M7 across about 100 um centred on the spine, and the funnel into the 40 um spine needs about 300 horizontal wires on each side, half of the 625 M4 tracks in 30 um.
+The tie cells of the row-0 partitions' south bus pins also sit here.
+
+Read and write buses
+~~~~~~~~~~~~~~~~~~~~
+
+============================  ========  ============================================================
+Bus and hop                   Length    Stations
+============================  ========  ============================================================
+read bus, row r to row r+1    137 um    one per row, at the north edge of each partition
+read bus, row 3 to output     240 um    output register of the port, north end (estimate)
+write bus, row r to row r+1   137 um    one per row, in the spine
+write station to partition    80 um     station feeds the west and east partition of its row
+pointer and free wires        230 um    issue, take and free registers at the spine centre
+============================  ========  ============================================================
+
+The station pitch is the partition height plus a channel, 126.9 + 10 = 136.9 um, so the south pairs' read data covers about 410 um to the north edge of row 3 in three hops and one more to the port.
+The last hop runs from the bus pins of row 3 to the port's output register, about 200 um across and 40 um up when those pins stand in the half of the partition nearest the spine, and longer when they spread further out.
+Ports 0 and 1 are placed west of the die's centre line and ports 2 and 3 east of it.
+The east copies of buses 0 and 1 and the west copies of buses 2 and 3 therefore cross the spine, 2,084 bits in all.
+The north end has 833 M4 and 625 M6 horizontal tracks, which is not enough, so the crossing also uses M6 over rows 3 and 2 (1,983 tracks a row), as the global route of the top must confirm (DR-10).
+The bus plan lists each bus with its stations, layers, feedthroughs and flat slack.
+
+Port budgets
+------------
+
+The period less the 28 ps setup uncertainty leaves 0.913 ns for every register-to-register path.
+Every partition output comes from a register placed at its pin, which keeps 0.120 ns from the clock to the pin.
+Every partition input goes to a register near its pin, except the read buses, which first cross the partition to their station.
+The top's share covers its launch or capture register, its wires and the 20 ps of skew allowed between the top's registers and a partition's.
+Each input's minimum delay is -0.030 ns, so that with the hold uncertainty the first register sits at least 30 ps behind its pin at the fast corner.
+Together with a launch of at least 47 ps this covers the 53 ps needed across the boundary, with 24 ps to spare.
+
+.. table:: Partition port budgets, mode ``func`` (ns, from the mean clock arrival)
+
+   ==================  ==================================  =====  ==========  ==========  ==========  ============================================
+   Group               Ports                               Dir    Delay max   Delay min   Partition   Top side
+   ==================  ==================================  =====  ==========  ==========  ==========  ============================================
+   reset               ``rst_n``                           in     0.400       -0.030      0.513       register beside the clock gate, the
+                                                                                                      partition keeps more for its reset fan-out
+   row strap           ``bank_row``                        in     0.600       -0.030      0.313       tie cells (static)
+   write               ``wr_*``                            in     0.600       -0.030      0.313       write station of the row, 80 um
+   data read           ``rd_*``                            in     0.600       -0.030      0.313       read-command delay of the row (row 0: issue
+                                                                                                      register)
+   pointer read        ``pr_valid``, ``pr_index``          in     0.600       -0.030      0.313       issue register at the spine centre, 230 um
+   pointer result      ``ptr_valid``, ``ptr_next``,        out    0.793       0.000       0.120       scheduler at the spine centre, 230 um of wire
+                       ``ptr_err``                                                                    and the pointer bypass
+   free slots in       ``fs_take``, ``fs_free_*``          in     0.600       -0.030      0.313       take and free registers at the spine centre
+   free slots out      ``fs_offer_*``, ``fs_freed``        out    0.793       0.000       0.120       offered-slot queue, credit manager
+   errors              ``err_corrected``,                  out    0.793       0.000       0.120       error counters
+                       ``err_uncorrectable``
+   read buses in       ``rbs_*``                           in     0.250       -0.030      0.663       station of the row below and a 10 um channel
+                                                                                                      (row 0: tied low)
+   read buses out      ``rbn_*``                           out    0.793       0.000       0.120       station of the row above, or the output stage
+   ==================  ==================================  =====  ==========  ==========  ==========  ============================================
+
+For an input, you get the partition's share by subtracting the maximum delay from 0.913 ns.
+For an output, the maximum delay is what the top needs after the pin.
+A read bus hop then needs 0.120 ns in the lower partition, about 0.01 ns in the channel and at most 0.663 ns in the upper one, which leaves 0.120 ns of the 0.913 ns spare.
+``bank_row`` is budgeted like any input, so that it needs no timing exception.
+In mode ``shift`` only ``scan_in`` and ``scan_out`` are timed, at 4.0 ns each, as at the top, and ``scan_en`` is set by case analysis (0 in ``func``, 1 in ``shift``).
+
+The top's own ports have the budgets that the specification locks, and what is left sets where their registers stand:
+
+============================================  ==========  ===========  =====================================================
+Ports                                         Direction   Delay (ns)   Left inside (ns)
+============================================  ==========  ===========  =====================================================
+``rx_*``                                      in          0.425        0.488 from the pin to the ingress register
+``crd_*``                                     out         0.375        0.538 from the clock to the pin
+``consk_valid``, ``consk_data``, tag          out         0.470        0.443 from the clock to the pin
+``consk_ready``                               in          0.495        0.418 for the accept, take and drop decisions
+``scan_*`` (mode ``shift``)                   in, out     4.0          5.97
+============================================  ==========  ===========  =====================================================
+
+``consk_ready`` is the tightest.
+It selects the loads of the output and skid registers, about 1,070 flops a port, so its buffer tree must sit beside the port's output stage.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared between the levels, because a partition's current flows through the top's grid first and the drops add.
+The top's grid carries the current of the whole die from the bump points and takes 2%, and each partition's grid takes 1%.
+
+==========  ========  ===============  =========================  ==================
+Level       Share     Drop at 0.70 V   SRAM power                 SRAM current
+==========  ========  ===============  =========================  ==================
+partition   1%        7 mV             4 x 3.0 + 1.8 = 13.8 mW    19.7 mA
+top         2%        14 mV            8 x 13.8 = 110.4 mW        158 mA
+==========  ========  ===============  =========================  ==================
+
+The standard-cell current adds to these figures and is to be measured from the sustained workload's activity.
+The partition grid ends on M5, with straps that also reach the SRAMs' M4 supply rails.
+The top's grid uses M6 to M9 and is fed from bump points on M9.
+
+At most 35% of the cells of each level are SLVT.
+Synthesis maps with the regular and low thresholds, and SLVT cells are used only where repair needs them on a failing path.
+Flops and clock buffers are never SLVT, because SLVT leakage counts fully against idle power.
+
+Standard-cell power with the link up and no flits must be at most 15% of the sustained workload's.
+With the link idle the partition clocks are stopped, so idle power is leakage, the top's ungated trunk and the few registers that run in every cycle (reset window, batch counter, gate enables, ingress valid and the credit batch).
+Both figures are to be measured from the workload run, which includes an idle stretch.
+
+Choice of NUM_VC
+----------------
+
+NUM_VC is 8 as planned, and may be set from 6 to 12.
+The partition does not depend on it, except for the number of tail slots that each bank holds back at reset.
+The top's chain tables, credit manager, schedulers and registers grow with it, and so does ``crd_count`` (7 x NUM_VC bits).
+After the first synthesis of both levels at 8 VCs, you set NUM_VC to the value in 6 to 12 whose top count comes nearest 18,000 cells, through the define ``RXB_NUM_VC``.
+At 8 VCs the first synthesis is far above that figure, so the choice falls to the low end of the range unless the top's logic shrinks.
+Every value in that range leaves at least five data VCs and does not change the pipeline, so throughput is unchanged, and the workload run must still show it.
+The default reservations (64 a VC) stay within U - NUM_VC x W for every value up to 12.
+
+Models
+------
+
+Two small Murphi models run under ``make model``, outside CI, at the smallest size at which requests collide.
+Each has faulty variants that rebuild a fault of the review and must fail, and ``make model-faults`` runs them.
+Protocol and pipeline models gives their rules, properties and counterexamples, and each counterexample is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - Credit model
+     - Scheduler model
+   * - Covers
+     - Credit batches, flits on credited VCs, consumer accepts and slots in transit, configuration requests on VC 0 with their responses, idle VCs, and a reset of the whole domain. A message that a state does not expect is an error.
+     - The allocator, chain tables, scheduler, bank arbiter with both time frames, pointer loop, in-flight record, and output stage with drop, rewind and the withhold rule, cycle by cycle, with only the stalls and bypasses given here.
+   * - Size
+     - 2 VCs, U = 6, W = 2, two requests and one reset a run
+     - 1 VC of 4 chains, one port, one bank in row 0 and one in row 3, 8 slots (10 slots to a depth of 40 cycles for the second rewind of DR-2)
+   * - Checks
+     - no overcommit, claims within the pool, manager and link agree on credit, one response per request, traffic drains, every increase completes, no VC locked out
+     - one owner for every slot, one operation per SRAM per cycle, exactly-once and in-order delivery, every flit delivered in the end
+   * - Faulty variants
+     - one shared in-transit count (R2-1), no limit on the sum of reservations (R2-3), no first claim (DR-13)
+     - rewind to the oldest unaccepted flit (DR-1), old-epoch pointer applied and old-epoch arrival tested for room (DR-2), meta SRAM booked in row-0 time (DR-3)
+   * - Leaves out
+     - the batch spread over cycles, the BORROW limit, the saturation at 127, and ingress drops, which are only asserted
+     - a second VC and a second port, port changes, pointer errors and stopped VCs, the credit check and reset
+
+Both models pass at these sizes, and every variant fails with the property it was built for.
+The credit model showed that the first form of the credit rule, sum max(O + G, R) + T with one count T for all VCs, exceeds U in normal operation, which led to the per-VC claim in `Credits`_.
+Writing the models settled these points, which this specification and Chatham-RXB Interfaces now state:
+
+* a drop wins over an issue or a pointer return of the same VC in the same cycle
+* a reservation decrease keeps the credit already sent, which then counts as borrowed
+* a reservation increase is answered at once with status 0 and stays pending
+* a configuration request on the link or in the pool at a reset gets no response
+* only writes and fresh reads to a bank in rows 1 to 3 book the meta SRAM ahead, because rule 1 already keeps a pointer read off a row-0 bank that is being written
+* the withhold counter never exceeds 1, so a port is held exactly one cycle for each stall cycle
+* a fresh read's meta word equals the next pointer taken from the recent-write record
+
+Verification
+------------
+
+The testbench is self-checking at the top, against a transaction-level reference model, and checks every VC's order and data, the credit rule and the error counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Run
+     - Traffic
+     - Pass condition
+   * - workload
+     - The link sends whenever it holds a credit, on all data VCs, with every consumer ready, and then stays idle for a stretch.
+     - ``FIGURE throughput_gbps`` at least 425, activity for power in both stretches
+   * - idle
+     - Isolated flits with idle gaps, over all eight banks.
+     - ``FIGURE idle_latency_cycles`` at most 13, free count back to U after every gap
+   * - backpressure
+     - Ready low for 1, 2 and 3 cycles and at random, under backlogged VCs, and the DR-1 and DR-2 counterexamples of the scheduler model.
+     - every flit exactly once and in order
+   * - slowready
+     - One accept every 20 cycles with 2 to 8 backlogged VCs, and one port sustained with ready low one cycle in 20.
+     - no VC goes 2N accepts of its port without a flit (N backlogged VCs), the port delivers at least 425 Gb/s
+   * - reset
+     - Reset in mid-traffic and a flit in the first cycle after the window, also at NUM_VC = 6.
+     - ``crd_init`` on the first batch, credits granted as the reservations allow
+   * - poolfull
+     - Full pool, frees into one bank only, back-to-back credited flits, and one bank's free path held so that slots stay in transit.
+     - no credited flit lost, allocation never short of a slot
+   * - config
+     - A reservation increase while another VC streams at its limit, reservation moved from an idle VC, a write just above and one at the reservation limit with every VC idle and holding W credits, port change of a streaming VC under back-pressure.
+     - increases complete, order kept, rejected writes answered with status 2
+   * - errors
+     - Single and double bit errors in data and pointers, error injection, flits without credit and on unused VCs.
+     - counters, ``consk_err``, STOPPED and DROPPED as specified
+   * - drain
+     - One VC drained with the link idle and with the link writing, and the DR-3 counterexample (a row-3 allocation in cycle a and a normal read of an older flit of that bank decided in a+3).
+     - drain rate of each case printed, no lost or reordered flit
