@@ -1,0 +1,1087 @@
+// Chatham-RXB top-level testbench
+module rxb_tb;
+  import rxb_pkg::*;
+  import rxb_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic rx_valid;
+  logic [3:0] rx_vc;
+  logic [1:0] rx_type;
+  logic [511:0] rx_data;
+  logic crd_valid;
+  logic crd_init;
+  logic [7*NUM_VC-1:0] crd_count;
+  logic cons_valid [NUM_PORTS];
+  logic [511:0] cons_data [NUM_PORTS];
+  logic [3:0] cons_vc [NUM_PORTS];
+  logic [1:0] cons_type [NUM_PORTS];
+  logic [1:0] cons_err [NUM_PORTS];
+  logic cons_ready [NUM_PORTS];
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // bench state
+  real period_ns;
+  string test;
+  int seed;
+  int low_edges;
+  int since_release;
+  logic outputs_judged;
+
+  rxb_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rx_valid     (rx_valid),
+    .rx_vc        (rx_vc),
+    .rx_type      (rx_type),
+    .rx_data      (rx_data),
+    .crd_valid    (crd_valid),
+    .crd_init     (crd_init),
+    .crd_count    (crd_count),
+    .cons0_valid  (cons_valid[0]),
+    .cons0_data   (cons_data[0]),
+    .cons0_vc     (cons_vc[0]),
+    .cons0_type   (cons_type[0]),
+    .cons0_err    (cons_err[0]),
+    .cons0_ready  (cons_ready[0]),
+    .cons1_valid  (cons_valid[1]),
+    .cons1_data   (cons_data[1]),
+    .cons1_vc     (cons_vc[1]),
+    .cons1_type   (cons_type[1]),
+    .cons1_err    (cons_err[1]),
+    .cons1_ready  (cons_ready[1]),
+    .cons2_valid  (cons_valid[2]),
+    .cons2_data   (cons_data[2]),
+    .cons2_vc     (cons_vc[2]),
+    .cons2_type   (cons_type[2]),
+    .cons2_err    (cons_err[2]),
+    .cons2_ready  (cons_ready[2]),
+    .cons3_valid  (cons_valid[3]),
+    .cons3_data   (cons_data[3]),
+    .cons3_vc     (cons_vc[3]),
+    .cons3_type   (cons_type[3]),
+    .cons3_err    (cons_err[3]),
+    .cons3_ready  (cons_ready[3]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  rxb_link_model link (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rx_valid  (rx_valid),
+    .rx_vc     (rx_vc),
+    .rx_type   (rx_type),
+    .rx_data   (rx_data),
+    .crd_valid (crd_valid),
+    .crd_init  (crd_init),
+    .crd_count (crd_count)
+  );
+
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : gen_consumer
+    rxb_consumer_model #(.PORT(k)) consumer (
+      .clk    (clk),
+      .active (outputs_judged),
+      .valid  (cons_valid[k]),
+      .data   (cons_data[k]),
+      .vc     (cons_vc[k]),
+      .kind   (cons_type[k]),
+      .err    (cons_err[k]),
+      .ready  (cons_ready[k])
+    );
+  end
+
+  // Clock from +period_ns
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    clk = 0;
+    forever begin
+      #(period_ns - high) clk = 1;
+      #(high) clk = 0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Check that outputs stay low through reset and its window
+  initial begin
+    low_edges = 0;
+    since_release = 0;
+    outputs_judged = 0;
+  end
+
+  always @(negedge clk) begin
+    logic busy;
+    busy = crd_valid;
+    for (int k = 0; k < NUM_PORTS; k++) busy = busy | cons_valid[k];
+    if (!rst_n) begin
+      low_edges++;
+      since_release = 0;
+      outputs_judged = 0;
+      if (low_edges >= 2 && busy !== 1'b0 && model != null) model.fail("consumer or credit valid high during reset");
+    end else begin
+      low_edges = 0;
+      if (since_release < RESET_WINDOW && busy !== 1'b0 && model != null)
+        model.fail($sformatf("consumer or credit valid high %0d cycles after reset", since_release + 1));
+      since_release++;
+      outputs_judged = (since_release >= RESET_WINDOW);
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    int limit;
+    if (!$value$plusargs("max_cycles=%d", limit)) limit = 60000;
+    forever begin
+      @(negedge clk);
+      if (cycle >= limit) begin
+        $display("[%0d] ERROR watchdog: run still going after %0d cycles", cycle, limit);
+        $display("BENCH FAIL");
+        $error("watchdog expired");
+        $finish;
+      end
+    end
+  end
+
+  // Common steps
+
+  task automatic note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  task automatic tick(input int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic bit [15:0] data_vcs();
+    bit [15:0] mask;
+    mask = '0;
+    for (int v = 1; v < NUM_VC; v++) mask[v] = 1;
+    return mask;
+  endfunction
+
+  function automatic logic [511:0] random_data();
+    logic [511:0] data;
+    for (int w = 0; w < 16; w++) data[32*w +: 32] = $urandom;
+    return data;
+  endfunction
+
+  task automatic ready_all(input ready_mode_t mode, input int param = 0);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      model.ready_mode[k] = mode;
+      model.ready_param[k] = param;
+    end
+  endtask
+
+  // Assert reset a little after a falling edge, as an asynchronous source may.
+  task automatic apply_reset(input int cycles, input bit noise);
+    @(negedge clk);
+    #0.1;
+    rst_n = 0;
+    model.reset_all();
+    model.reset_noise = noise;
+    tick(cycles);
+    #0.1;
+    rst_n = 1;
+    tick(RESET_WINDOW);
+
+    // Hold the link through the synchronizer's extra cycles, because a flit there may or may not be seen.
+    model.reset_noise = 0;
+    model.link_hold = 1;
+    tick(4);
+    model.link_hold = 0;
+  endtask
+
+  task automatic wait_credits_full(input int limit, input string what);
+    int waited;
+    bit full;
+    waited = 0;
+    forever begin
+      full = 1;
+      for (int v = 0; v < NUM_VC; v++)
+        if (!model.stop_expected[v] && model.link_credit[v] != model.full_credit(v)) full = 0;
+      if (full) break;
+      if (waited >= limit) begin
+        for (int v = 0; v < NUM_VC; v++)
+          if (model.link_credit[v] != model.full_credit(v))
+            model.fail($sformatf("%s: VC %0d holds %0d credits, expected %0d", what, v, model.link_credit[v], model.full_credit(v)));
+        break;
+      end
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic wait_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (model.outstanding() != 0) begin
+      if (waited >= limit) begin
+        model.fail($sformatf("%s: %0d flits still owed after %0d cycles", what, model.outstanding(), limit));
+        for (int v = 0; v < NUM_VC; v++)
+          if (model.owed(v) != 0) note($sformatf("  VC %0d owes %0d", v, model.owed(v)));
+        return;
+      end
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic start();
+    model = new();
+    ready_all(READY_ALWAYS);
+    model.stream_percent = 100;
+    rst_n = 0;
+    note($sformatf("%s: reset, NUM_VC %0d, usable pool %0d", test, NUM_VC, USABLE));
+    tick(4);
+    apply_reset(6, 0);
+    wait_credits_full(80, "first batches after reset");
+  endtask
+
+  task automatic send_data(input int vc, input logic [1:0] err = 2'b00, input bit forced = 0);
+    rxb_flit_t flit;
+    flit = '0;
+    flit.vc = 4'(vc);
+    flit.kind = 2'($urandom);
+    flit.data = random_data();
+    flit.err = err;
+    flit.forced = forced;
+    model.link_queue.push_back(flit);
+  endtask
+
+  // Send one configuration request and wait for its response
+  task automatic config_access(input logic [7:0] opcode, input logic [7:0] address, input logic [31:0] value,
+                               output logic [31:0] result, input logic [31:0] mask = '1,
+                               input int expect_status = -1);
+    rxb_flit_t flit;
+    longint tag;
+    int waited;
+    tag = model.next_tag;
+    model.next_tag++;
+    flit = '0;
+    flit.vc = 4'd0;
+    flit.kind = 2'($urandom);
+    flit.data = random_data();
+    flit.data[7:0] = opcode;
+    flit.data[15:8] = address;
+    flit.data[63:32] = value;
+    flit.data[127:64] = tag;
+    flit.mask[63:32] = mask;
+    model.link_queue.push_back(flit);
+    waited = 0;
+    result = '0;
+    while (!model.response_value.exists(tag)) begin
+      if (waited >= 3000) begin
+        model.fail($sformatf("no response to request %0d (opcode %h address %h)", tag, opcode, address));
+        return;
+      end
+      tick();
+      waited++;
+    end
+    result = model.response_value[tag];
+    if (expect_status >= 0 && int'(model.response_status[tag]) != expect_status)
+      model.fail($sformatf("register %h: status %0d, expected %0d", address, model.response_status[tag], expect_status));
+  endtask
+
+  task automatic config_read(input logic [7:0] address, output logic [31:0] result, input logic [31:0] mask = '1);
+    config_access(OP_READ, address, 32'd0, result, mask, 0);
+  endtask
+
+  task automatic config_write(input logic [7:0] address, input logic [31:0] value, input int expect_status = 0);
+    logic [31:0] result;
+    config_access(OP_WRITE, address, value, result, '1, expect_status);
+  endtask
+
+  // Read a counter and compare it with the count that the reference keeps
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    config_read(REG_CORRECTED, value);
+    config_read(REG_UNCORRECTABLE, value);
+    config_read(REG_DROPPED, value);
+    note($sformatf("%s: counters corrected %0d, uncorrectable %0d, dropped %0d",
+                   what, model.corrected, model.uncorrectable, model.dropped));
+  endtask
+
+  // Wait until VCSTATUS shows no pending change of the given kind
+  task automatic wait_not_pending(input int vc, input int field, input int limit, input string what);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    forever begin
+      config_read(REG_VCSTATUS + 8'(vc), value, 32'h0);
+      if (!value[field]) break;
+      if (waited >= limit) begin
+        model.fail($sformatf("%s: VC %0d still pending after %0d cycles", what, vc, waited));
+        break;
+      end
+      tick(20);
+      waited += 20;
+    end
+    note($sformatf("%s: VC %0d change applied after about %0d cycles", what, vc, waited));
+  endtask
+
+  function automatic real gbps(input int flits, input int cycles);
+    return (cycles > 0) ? real'(flits) * 512.0 * CLOCK_GHZ / real'(cycles) : 0.0;
+  endfunction
+
+  function automatic int last_delivery();
+    int last;
+    last = 0;
+    for (int v = 0; v < NUM_VC; v++) if (model.last_delivery_cycle[v] > last) last = model.last_delivery_cycle[v];
+    return last;
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    int first_cycle;
+    int end_cycle;
+    int base;
+    int flits;
+    real rate;
+    real busy_start_ns;
+    real idle_start_ns;
+
+    note("workload: every data VC streams, every consumer ready");
+    model.stream_mask = data_vcs();
+    model.stream_cap = 0;
+    base = model.delivered_total;
+    first_cycle = cycle;
+    busy_start_ns = $realtime;
+    for (int i = 0; i < 4; i++) begin
+      tick(1000);
+      note($sformatf("workload: %0d flits delivered", model.delivered_total - base));
+    end
+    model.stream_mask = '0;
+    wait_quiet(3000, "workload drain");
+    end_cycle = last_delivery();
+    flits = model.delivered_total - base;
+    rate = gbps(flits, end_cycle - first_cycle);
+    $display("FIGURE busy_start_ns %0.3f", busy_start_ns);
+    $display("FIGURE busy_end_ns %0.3f", busy_start_ns + real'(end_cycle - first_cycle) * period_ns);
+    $display("FIGURE throughput_gbps %0.1f", rate);
+    note($sformatf("workload: %0d flits in %0d cycles", flits, end_cycle - first_cycle));
+    if (rate < 425.0) model.fail($sformatf("throughput %0.1f Gb/s is below 425", rate));
+
+    // idle stretch
+    wait_credits_full(100, "credits after the busy stretch");
+    idle_start_ns = $realtime;
+    tick(1500);
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    wait_credits_full(0, "credits after the idle stretch");
+    check_counters("workload");
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    int flits;
+
+    // Leave no shared slots to borrow, so a lost slot shows as a missing credit
+    for (int v = 0; v < NUM_VC; v++) config_write(REG_BORROW + 8'(v), 32'd0);
+    wait_quiet(100, "borrow settings");
+    wait_credits_full(100, "credits with no borrowing");
+
+    model.measure_latency = 1;
+    model.latency_limit = 13;
+    flits = 6 * NUM_VC;
+    note($sformatf("idle: %0d isolated flits over every VC", flits));
+    for (int i = 0; i < flits; i++) begin
+      int v;
+      v = i % NUM_VC;
+      if (v == 0) config_read(REG_RESERVE + 8'((i / NUM_VC) % NUM_VC), value);
+      else send_data(v);
+      tick(64);
+      if (model.outstanding() != 0) model.fail($sformatf("idle: flit %0d on VC %0d not delivered within the gap", i, v));
+      wait_credits_full(0, $sformatf("credits after isolated flit %0d", i));
+      if (i % NUM_VC == NUM_VC - 1) note($sformatf("idle: %0d flits, largest latency %0d cycles", i + 1, model.max_latency));
+    end
+    model.measure_latency = 0;
+    $display("FIGURE idle_latency_cycles %0d", model.max_latency);
+    check_counters("idle");
+  endtask
+
+  task automatic run_backpressure();
+    note("backpressure: one VC streams, ready low for 1, 2 and 3 cycles");
+    model.stream_mask = 16'b10;
+    model.stream_cap = 120;
+    for (int round = 0; round < 3; round++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        repeat (17 + round * 5 + gap) model.ready_script[1].push_back(1);
+        repeat (gap) model.ready_script[1].push_back(0);
+      end
+    end
+    model.ready_mode[1] = READY_SCRIPT;
+    tick(250);
+    note($sformatf("backpressure: %0d flits of VC 1 delivered", model.delivered[1]));
+
+    note("backpressure: every data VC, gaps of 1 to 3 cycles on every port");
+    model.stream_mask = data_vcs();
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      for (int round = 0; round < 4; round++) begin
+        for (int gap = 1; gap <= 3; gap++) begin
+          repeat (9 + k + round * 3) model.ready_script[k].push_back(1);
+          repeat (gap) model.ready_script[k].push_back(0);
+        end
+      end
+      model.ready_mode[k] = READY_SCRIPT;
+    end
+    tick(300);
+
+    note("backpressure: random ready");
+    ready_all(READY_RANDOM, 60);
+    tick(1000);
+    note($sformatf("backpressure: %0d flits delivered", model.delivered_total));
+    ready_all(READY_RANDOM, 25);
+    tick(500);
+    note($sformatf("backpressure: %0d flits delivered", model.delivered_total));
+
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(3000, "backpressure drain");
+    check_counters("backpressure");
+
+    row3_meta_race();
+    check_counters("backpressure");
+  endtask
+
+  // Meet a meta write in a row-3 bank with a pointer read of an older flit in the same bank.
+  // The third flits of VCs 3 and 5 both land in bank 6, by the initial tails of their chains.
+  task automatic row3_meta_race();
+    note("backpressure: pointer reads against meta writes in bank 6, offsets -6 to 6");
+    for (int offset = -6; offset <= 6; offset++) begin
+      apply_reset(3, 0);
+      wait_credits_full(80, "credits after reset");
+      model.ready_mode[3] = READY_NEVER;
+      for (int i = 0; i < 8; i++) send_data(3);
+      send_data(5);
+      send_data(5);
+      tick(30);
+      if (offset < 0) begin
+        send_data(5);
+        tick(-offset);
+        model.ready_mode[3] = READY_ALWAYS;
+      end else begin
+        model.ready_mode[3] = READY_ALWAYS;
+        tick(offset);
+        send_data(5);
+      end
+      for (int i = 0; i < 4; i++) send_data(5);
+      wait_quiet(200, $sformatf("bank 6 race at offset %0d", offset));
+    end
+  endtask
+
+  task automatic run_slowready();
+    int base;
+    int start_cycle;
+    int count[NUM_VC];
+    int group[$];
+    real rate;
+
+    // Stream into one port whose ready drops one cycle in 20
+    note("slowready: port 1 streams with one ready gap in 20 cycles");
+    model.stream_mask = '0;
+    for (int v = 1; v < NUM_VC; v++) if (v % NUM_PORTS == 1) model.stream_mask[v] = 1;
+    model.stream_cap = 0;
+    model.ready_mode[1] = READY_GAP_ONE_IN;
+    model.ready_param[1] = 20;
+    tick(300);
+    base = model.delivered_port[1];
+    start_cycle = cycle;
+    tick(2000);
+    rate = gbps(model.delivered_port[1] - base, cycle - start_cycle);
+    $display("FIGURE slowready_port_gbps %0.1f", rate);
+    if (rate < 425.0) model.fail($sformatf("port 1 with ready gaps delivers %0.1f Gb/s, below 425", rate));
+    model.stream_mask = '0;
+    model.ready_mode[1] = READY_ALWAYS;
+    wait_quiet(3000, "slowready stream drain");
+
+    // Move VCs onto port 1 and give it ready one cycle in 20
+    for (int v = 1; v < NUM_VC; v++) if (v % NUM_PORTS == 1) group.push_back(v);
+    for (int v = 1; v < NUM_VC; v++) if (v % NUM_PORTS != 1) group.push_back(v);
+    foreach (group[i]) if (group[i] % NUM_PORTS != 1) config_write(REG_PORT + 8'(group[i]), 32'd1);
+    wait_quiet(100, "port moves");
+    for (int n = 2; n <= group.size(); n += (n < 4) ? 2 : group.size() - 4) begin
+      int cycles;
+      note($sformatf("slowready: %0d backlogged VCs on port 1, ready one cycle in 20", n));
+      model.stream_mask = '0;
+      for (int i = 0; i < n; i++) model.stream_mask[group[i]] = 1;
+      model.stream_cap = 24;
+      tick(60);
+      for (int v = 0; v < NUM_VC; v++) count[v] = model.delivered[v];
+      model.ready_mode[1] = READY_ONE_IN;
+      model.ready_param[1] = 20;
+      cycles = 20 * 8 * n;
+      tick(cycles);
+      for (int i = 0; i < n; i++) begin
+        int v;
+        v = group[i];
+        note($sformatf("slowready:   VC %0d delivered %0d", v, model.delivered[v] - count[v]));
+        if (model.delivered[v] - count[v] < 3)
+          model.fail($sformatf("slowready: VC %0d delivered %0d flits in %0d cycles", v, model.delivered[v] - count[v], cycles));
+      end
+      model.stream_mask = '0;
+      model.ready_mode[1] = READY_ALWAYS;
+      wait_quiet(2000, "slowready drain");
+    end
+    check_counters("slowready");
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] value;
+    int release_cycle;
+    int first_send;
+    int first_counted;
+
+    note("reset: streaming with random ready, then reset in mid-traffic");
+    model.stream_mask = data_vcs();
+    model.stream_cap = 60;
+    ready_all(READY_RANDOM, 70);
+    tick(400);
+    note($sformatf("reset: %0d flits delivered, %0d owed, asserting reset", model.delivered_total, model.outstanding()));
+    apply_reset(5, 1);
+    model.stream_mask = data_vcs();
+    model.stream_cap = 60;
+    release_cycle = cycle - RESET_WINDOW - 4;
+    while (model.batches == 0 && cycle < release_cycle + 100) tick();
+    first_send = 0;
+    for (int v = 0; v < NUM_VC; v++) first_send += model.accepted[v];
+    if (model.batches == 0) model.fail("reset: no credit batch after reset");
+    else if (first_send == 0) model.fail("reset: link sent nothing in the cycle of the first batch");
+    note($sformatf("reset: first batch and first flit %0d cycles after release", cycle - release_cycle));
+    tick(300);
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(2000, "drain after the first reset");
+    wait_credits_full(100, "credits after the first reset");
+
+    // Send a request in the first cycle that holds a credit
+    note("reset: idle reset, request waiting for the first credit");
+    apply_reset(3, 1);
+    release_cycle = cycle - RESET_WINDOW - 4;
+    config_read(REG_ID, value);
+    note($sformatf("reset: ID %h answered %0d cycles after release", value, cycle - release_cycle));
+    wait_credits_full(80, "credits after the idle reset");
+    for (int v = 0; v < NUM_VC; v++)
+      if (model.credits_granted[v] != model.full_credit(v) + int'(v == 0))
+        model.fail($sformatf("reset: VC %0d granted %0d credits, expected %0d",
+                             v, model.credits_granted[v], model.full_credit(v) + int'(v == 0)));
+
+    // Send a flit that must be counted as dropped in every cycle after release
+    note("reset: a dropped flit in every cycle after release");
+    @(negedge clk);
+    #0.1;
+    rst_n = 0;
+    model.reset_all();
+    tick(3);
+    #0.1;
+    rst_n = 1;
+    for (int i = 0; i < 24; i++) send_data(15, 2'b00, 1);
+    tick(RESET_WINDOW + 12);
+    config_read(REG_DROPPED, value, 32'h0);
+    first_counted = 26 - int'(value);
+    note($sformatf("reset: %0d of 24 dropped flits counted, the first at the %0d. edge after release",
+                   value, first_counted));
+    if (first_counted <= RESET_WINDOW || first_counted > RESET_WINDOW + 4)
+      model.fail($sformatf("reset: rx_valid counted from the %0d. edge after release", first_counted));
+    model.dropped = int'(value);
+    wait_credits_full(80, "credits after the third reset");
+
+    // Reset while every consumer holds flits
+    note("reset: stalled consumers holding flits");
+    model.stream_mask = data_vcs();
+    model.stream_cap = 20;
+    ready_all(READY_NEVER);
+    tick(200);
+    model.stream_mask = '0;
+    apply_reset(4, 1);
+    ready_all(READY_ALWAYS);
+    tick(100);
+    if (model.delivered_total != 0) model.fail("reset: flits from before the reset were delivered");
+    model.stream_mask = data_vcs();
+    tick(200);
+    model.stream_mask = '0;
+    wait_quiet(1000, "drain after the last reset");
+
+    // Flit on a VC that does not exist, then counters
+    send_data(15, 2'b00, 1);
+    tick(20);
+    check_counters("reset");
+  endtask
+
+  task automatic run_poolfull();
+    int total;
+    int quiet;
+    int last;
+    int report_mark;
+
+    note("poolfull: every consumer stalled, every data VC streams until credits stop");
+    ready_all(READY_NEVER);
+    model.stream_mask = data_vcs();
+    model.stream_cap = 0;
+    quiet = 0;
+    last = -1;
+    report_mark = 500;
+    while (quiet < 80 && cycle < 8000) begin
+      total = 0;
+      for (int v = 0; v < NUM_VC; v++) total += model.accepted[v];
+      if (total == last) quiet++;
+      else quiet = 0;
+      last = total;
+      if (total >= report_mark) begin
+        note($sformatf("poolfull: %0d flits held", total));
+        report_mark += 500;
+      end
+      tick();
+    end
+    note($sformatf("poolfull: %0d flits held, %0d slots held or credited of %0d", total, model.committed(), USABLE));
+    if (model.committed() != USABLE)
+      model.fail($sformatf("poolfull: %0d slots held or credited when full, expected %0d", model.committed(), USABLE));
+
+    // Free one flit at a time, with each credit used in the cycle it arrives
+    note("poolfull: single frees");
+    for (int i = 0; i < 32; i++) begin
+      model.ready_script[i % NUM_PORTS].push_back(1);
+      model.ready_mode[i % NUM_PORTS] = READY_SCRIPT;
+      tick(12 + (i % 7) * 3);
+      if (model.committed() > USABLE) model.fail("poolfull: overcommitted");
+    end
+
+    // Free bursts on one port, followed by back-to-back flits
+    note("poolfull: bursts of frees");
+    for (int i = 0; i < 12; i++) begin
+      repeat (2 + i) model.ready_script[i % NUM_PORTS].push_back(1);
+      tick(2 + i + 40);
+      if (model.committed() > USABLE) model.fail("poolfull: overcommitted");
+    end
+
+    note("poolfull: drain");
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(4000, "poolfull drain");
+    check_counters("poolfull");
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
+    int rest;
+    int each;
+    int share;
+    int keep[NUM_VC];
+    int moved;
+
+    note("config: register reads");
+    config_read(REG_ID, value);
+    config_read(REG_STOPPED, value);
+    config_read(REG_INJECT, value);
+    for (int v = 0; v < NUM_VC; v++) begin
+      config_read(REG_RESERVE + 8'(v), value);
+      config_read(REG_BORROW + 8'(v), value);
+      config_read(REG_PORT + 8'(v), value);
+      if (v != 0) config_read(REG_VCSTATUS + 8'(v), value);
+    end
+    check_counters("config");
+
+    note("config: unknown addresses and opcodes");
+    config_access(OP_READ, 8'h06, 32'd0, value, '1, 1);
+    config_access(OP_READ, 8'h0f, 32'd0, value, '1, 1);
+    config_access(OP_READ, 8'h50, 32'd0, value, '1, 1);
+    config_access(OP_WRITE, 8'hff, 32'd5, value, '1, 1);
+    if (NUM_VC < 16) config_access(OP_READ, REG_RESERVE + 8'(NUM_VC), 32'd0, value, '1, 1);
+    config_access(8'h03, REG_ID, 32'd0, value, '1, 1);
+    config_access(8'h00, REG_RESERVE, 32'd0, value, '1, 1);
+
+    note("config: writes and read-back");
+    config_write(REG_BORROW + 8'd3, 32'd100);
+    config_read(REG_BORROW + 8'd3, value);
+    config_write(REG_BORROW + 8'd3, 32'(BORROW_DEFAULT));
+    config_write(REG_INJECT, 32'd0);
+    config_write(REG_CORRECTED, 32'd7);
+    config_write(REG_UNCORRECTABLE, 32'd7);
+    config_write(REG_DROPPED, 32'd7);
+    config_write(REG_RESERVE + 8'd5, 32'd80);
+    config_read(REG_RESERVE + 8'd5, value);
+    config_write(REG_RESERVE + 8'd5, 32'd64);
+
+    note("config: rejected settings");
+    config_write(REG_RESERVE, 32'd3, 2);
+    config_write(REG_RESERVE, 32'd4, 0);
+    config_write(REG_RESERVE, 32'd64, 0);
+    config_write(REG_RESERVE + 8'd1, 32'(RESERVE_LIMIT - RESERVE_DEFAULT * (NUM_VC - 1) + 1), 2);
+    config_write(REG_RESERVE + 8'd1, 32'(RESERVE_LIMIT - RESERVE_DEFAULT * (NUM_VC - 1)), 0);
+    config_write(REG_RESERVE + 8'd2, 32'd65, 2);
+    config_write(REG_RESERVE + 8'd1, 32'd64, 0);
+    wait_quiet(200, "register writes");
+
+    // Leave little shared room, then let VC 1 take all of it
+    note("config: reservation increase while VC 1 streams at its cap");
+    rest = RESERVE_LIMIT - 64 - 3 * RESERVE_DEFAULT;
+    each = rest / (NUM_VC - 3);
+    for (int v = 3; v < NUM_VC; v++) begin
+      keep[v] = (v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each;
+      config_write(REG_RESERVE + 8'(v), 32'(keep[v]));
+    end
+    share = USABLE - (RESERVE_LIMIT - 64);
+    config_write(REG_BORROW + 8'd1, 32'(share));
+    model.ready_mode[1] = READY_NEVER;
+    model.stream_mask = 16'b10;
+    model.stream_cap = 0;
+    tick(RESERVE_DEFAULT + share + 200);
+    note($sformatf("config: VC 1 holds %0d flits and %0d credits", model.held(1), model.link_credit[1]));
+    config_read(REG_VCSTATUS + 8'd1, value);
+    config_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT + 64));
+    config_read(REG_VCSTATUS + 8'd2, value, 32'h0);
+    if (!value[STATUS_PENDING_RESERVE]) model.fail("config: increase of VC 2 was not pending with no shared room");
+    model.ready_mode[1] = READY_ONE_IN;
+    model.ready_param[1] = 4;
+    wait_not_pending(2, STATUS_PENDING_RESERVE, 3000, "reservation increase");
+
+    // Move a reservation away from an idle VC that holds more credits than its new reservation
+    model.ready_mode[1] = READY_ALWAYS;
+    model.stream_mask = '0;
+    wait_quiet(3000, "config drain");
+    wait_credits_full(100, "credits before the reservation move");
+    note("config: reservation moved from idle VC 3 to VC 4");
+    moved = keep[3] - WINDOW / 2;
+    config_write(REG_RESERVE + 8'd3, 32'(keep[3] - moved));
+    config_write(REG_RESERVE + 8'd4, 32'(keep[4] + moved));
+    wait_not_pending(4, STATUS_PENDING_RESERVE, 600, "reservation move");
+
+    // Restore the default reservations
+    for (int v = 1; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'(RESERVE_DEFAULT));
+    config_write(REG_BORROW + 8'd1, 32'(BORROW_DEFAULT));
+
+    // Move a streaming VC to another port while its consumer holds flits
+    note("config: port change of streaming VC 3 under back-pressure");
+    model.stream_mask = 16'b1000;
+    model.stream_cap = 40;
+    model.ready_mode[3] = READY_RANDOM;
+    model.ready_param[3] = 50;
+    tick(200);
+    model.ready_mode[3] = READY_NEVER;
+    tick(20);
+    config_write(REG_PORT + 8'd3, 32'd2);
+    tick(30);
+    config_read(REG_VCSTATUS + 8'd3, value, 32'h0);
+    if (!value[STATUS_PENDING_PORT]) model.fail("config: port change of VC 3 was not pending while port 3 held its flits");
+    config_read(REG_PORT + 8'd3, value);
+    model.ready_mode[3] = READY_RANDOM;
+    tick(300);
+    wait_not_pending(3, STATUS_PENDING_PORT, 500, "port change");
+    if (model.port_moves_done[3] == 0) model.fail("config: VC 3 never came out on port 2");
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(1000, "port change drain");
+    config_write(REG_PORT + 8'd3, 32'd3);
+    send_data(3);
+    wait_quiet(100, "VC 3 back on port 3");
+    check_counters("config");
+  endtask
+
+  // Arm a read fault in every bank's copy of one SRAM, stream, and count the flits it hits
+  task automatic fault_phase(input string instance_name, input logic [127:0] mask, input logic [1:0] err,
+                             input bit backlog, input string what);
+    note($sformatf("errors: %s through the fault hook (%s, index %0d)", what, instance_name, TAILS_PER_BANK));
+    rxb_sram_fault_pkg::fault_instance = instance_name;
+    rxb_sram_fault_pkg::fault_address = 8'(TAILS_PER_BANK);
+    rxb_sram_fault_pkg::fault_mask = mask;
+    model.tolerate_err = err;
+    model.fault_hits = 0;
+    model.stream_mask = data_vcs();
+    model.stream_cap = 24;
+    if (backlog) ready_all(READY_NEVER);
+    tick(150);
+    ready_all(READY_ALWAYS);
+    tick(150);
+    model.stream_mask = '0;
+    wait_quiet(1000, what);
+    rxb_sram_fault_pkg::fault_mask = '0;
+    rxb_sram_fault_pkg::fault_instance = "";
+    model.tolerate_err = 2'b00;
+    note($sformatf("errors: %s hit %0d flits", what, model.fault_hits));
+    if (model.fault_hits == 0) model.fail($sformatf("errors: %s never reached a delivered flit", what));
+    check_counters(what);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] value;
+    int stall_vc;
+    int stop_vc;
+    int sent_before;
+
+    // data and pointer faults, each from a fresh reset
+    fault_phase("u_data_sram0.u_macro", 128'h1 << 5, 2'b01, 0, "single data bit error");
+    apply_reset(4, 0);
+    wait_credits_full(80, "credits after reset");
+    fault_phase("u_data_sram3.u_macro", (128'h1 << 3) | (128'h1 << 77), 2'b10, 0, "double data bit error");
+    apply_reset(4, 0);
+    wait_credits_full(80, "credits after reset");
+    fault_phase("u_meta_sram.u_macro", 128'h1 << 36, 2'b01, 1, "single pointer error");
+
+    note("errors: single and double data bit errors through INJECT");
+    config_write(REG_INJECT, 32'd1);
+    config_read(REG_INJECT, value);
+    send_data(1);
+    send_data(1);
+    wait_quiet(100, "single injected error");
+    config_read(REG_INJECT, value);
+    config_write(REG_INJECT, 32'd2);
+    send_data(2);
+    send_data(3);
+    wait_quiet(100, "double injected error");
+
+    note("errors: single pointer error through INJECT");
+    config_write(REG_INJECT, 32'd3);
+    for (int i = 0; i < 8; i++) send_data(3);
+    wait_quiet(100, "pointer error");
+
+    note("errors: injected errors in a stream");
+    model.stream_mask = data_vcs();
+    model.stream_cap = 30;
+    for (int i = 0; i < 6; i++) begin
+      config_write(REG_INJECT, 32'(1 + i % 3));
+      tick(30);
+    end
+    model.stream_mask = '0;
+    wait_quiet(500, "stream with injected errors");
+    check_counters("errors");
+
+    note("errors: flits on VCs that do not exist");
+    send_data(NUM_VC, 2'b00, 1);
+    send_data(15, 2'b00, 1);
+    tick(10);
+
+    // Use up the credits of one VC that may not borrow
+    stall_vc = 1;
+    note($sformatf("errors: flits on VC %0d with no credit", stall_vc));
+    config_write(REG_BORROW + 8'(stall_vc), 32'd0);
+    model.ready_mode[stall_vc % NUM_PORTS] = READY_NEVER;
+    model.stream_mask = 16'(1 << stall_vc);
+    model.stream_cap = 0;
+    tick(150);
+    model.stream_mask = '0;
+    if (model.link_credit[stall_vc] != 0) model.fail($sformatf("errors: VC %0d still holds %0d credits", stall_vc, model.link_credit[stall_vc]));
+    for (int i = 0; i < 3; i++) send_data(stall_vc, 2'b00, 1);
+    tick(10);
+    model.ready_mode[stall_vc % NUM_PORTS] = READY_ALWAYS;
+    wait_quiet(300, "no-credit drain");
+    config_write(REG_BORROW + 8'(stall_vc), 32'(BORROW_DEFAULT));
+    check_counters("errors");
+
+    // Break a next pointer of a backlogged VC beyond correction
+    apply_reset(4, 0);
+    wait_credits_full(80, "credits after reset");
+    stop_vc = 2;
+    note($sformatf("errors: double pointer error on backlogged VC %0d", stop_vc));
+    rxb_sram_fault_pkg::fault_instance = "u_meta_sram.u_macro";
+    rxb_sram_fault_pkg::fault_address = 8'(TAILS_PER_BANK);
+    rxb_sram_fault_pkg::fault_mask = (128'h1 << 36) | (128'h1 << 37);
+    model.stop_expected[stop_vc] = 1;
+    model.tolerate_err = 2'b10;
+    model.ready_mode[stop_vc % NUM_PORTS] = READY_NEVER;
+    model.stream_mask = 16'(1 << stop_vc);
+    model.stream_cap = 40;
+    tick(100);
+    model.stream_mask = '0;
+    sent_before = model.accepted[stop_vc];
+    model.ready_mode[stop_vc % NUM_PORTS] = READY_ALWAYS;
+    tick(150);
+    rxb_sram_fault_pkg::fault_mask = '0;
+    rxb_sram_fault_pkg::fault_instance = "";
+    model.tolerate_err = 2'b00;
+    model.stop_seq[stop_vc] = model.delivered[stop_vc];
+    note($sformatf("errors: VC %0d delivered %0d of %0d flits", stop_vc, model.delivered[stop_vc], sent_before));
+    if (model.delivered[stop_vc] >= sent_before) model.fail($sformatf("errors: VC %0d did not stop", stop_vc));
+    model.stopped[stop_vc] = 1;
+    config_read(REG_STOPPED, value);
+    config_read(REG_VCSTATUS + 8'(stop_vc), value, 32'h0);
+    if (value[10:0] == 0) model.fail($sformatf("errors: stopped VC %0d shows no occupancy", stop_vc));
+
+    // Check that other VCs go on and the stopped VC gets nothing more
+    model.stream_mask = data_vcs() & ~16'(1 << stop_vc);
+    model.stream_cap = 20;
+    tick(200);
+    model.stream_mask = '0;
+    wait_quiet(500, "traffic beside a stopped VC");
+    if (model.delivered[stop_vc] != model.stop_seq[stop_vc]) model.fail($sformatf("errors: stopped VC %0d delivered more", stop_vc));
+    config_read(REG_UNCORRECTABLE, value, 32'h0);
+
+    // Reset clears the stop
+    note("errors: reset clears STOPPED");
+    apply_reset(4, 0);
+    wait_credits_full(80, "credits after reset");
+    config_read(REG_STOPPED, value);
+    for (int i = 0; i < 8; i++) send_data(stop_vc);
+    wait_quiet(200, "stopped VC after reset");
+    check_counters("errors");
+  endtask
+
+  task automatic run_drain();
+    int first;
+    int flits;
+    real rate;
+    int backlog;
+
+    backlog = 400;
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("drain: VC 1 builds a backlog of %0d flits", backlog));
+      model.ready_mode[1] = READY_NEVER;
+      model.stream_mask = 16'b10;
+      model.stream_cap = backlog;
+      while (model.held(1) < backlog && cycle < 40000) tick();
+      model.stream_mask = '0;
+      tick(20);
+      flits = model.delivered[1];
+      if (pass == 1) begin
+        note("drain: VC 1 drains while the link writes VCs of other ports");
+        model.stream_mask = '0;
+        for (int v = 2; v < NUM_VC; v++) if (v % NUM_PORTS != 1) model.stream_mask[v] = 1;
+        model.stream_cap = 0;
+      end else begin
+        note("drain: VC 1 drains with the link idle");
+      end
+      model.ready_mode[1] = READY_ALWAYS;
+      while (model.delivered[1] == flits && cycle < 40000) tick();
+      first = model.last_delivery_cycle[1];
+      while (model.held(1) != 0 && cycle < 40000) tick();
+      model.stream_mask = '0;
+      rate = real'(model.delivered[1] - flits - 1) / real'(model.last_delivery_cycle[1] - first);
+      if (pass == 0) begin
+        $display("FIGURE single_vc_idle_rate %0.3f", rate);
+        if (rate < 0.95) model.fail($sformatf("drain: single VC drains at %0.3f flits a cycle with the link idle", rate));
+      end else begin
+        $display("FIGURE single_vc_busy_rate %0.3f", rate);
+      end
+      note($sformatf("drain: %0d flits at %0.3f flits a cycle", model.delivered[1] - flits, rate));
+      wait_quiet(2000, "drain");
+    end
+    check_counters("drain");
+  endtask
+
+  // Pick a ready pattern for one port
+  task automatic random_ready(input int port);
+    case ($urandom % 6)
+      0: model.ready_mode[port] = READY_ALWAYS;
+      1: begin
+        model.ready_mode[port] = READY_RANDOM;
+        model.ready_param[port] = 10 + $urandom % 85;
+      end
+      2: begin
+        model.ready_mode[port] = READY_GAP_ONE_IN;
+        model.ready_param[port] = 2 + $urandom % 19;
+      end
+      3: begin
+        model.ready_mode[port] = READY_ONE_IN;
+        model.ready_param[port] = 2 + $urandom % 7;
+      end
+      default: begin
+        model.ready_script[port].delete();
+        repeat (20) begin
+          repeat (1 + $urandom % 12) model.ready_script[port].push_back(1);
+          repeat (1 + $urandom % 4) model.ready_script[port].push_back(0);
+        end
+        repeat (400) model.ready_script[port].push_back(1);
+        model.ready_mode[port] = READY_SCRIPT;
+      end
+    endcase
+  endtask
+
+  task automatic run_random();
+    logic [31:0] value;
+    int epochs;
+    int v;
+    int reset_epoch;
+
+    epochs = 36;
+    reset_epoch = 10 + $urandom % 16;
+    note($sformatf("random: %0d epochs of mixed traffic, ready patterns and settings", epochs));
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+
+      // traffic and ready patterns
+      model.stream_mask = '0;
+      while (model.stream_mask == '0) model.stream_mask = 16'($urandom) & data_vcs();
+      model.stream_percent = 30 + $urandom % 71;
+      model.stream_cap = (($urandom % 3) == 0) ? 0 : 10 + $urandom % 90;
+      for (int k = 0; k < NUM_PORTS; k++) random_ready(k);
+
+      // one setting change
+      v = 1 + $urandom % (NUM_VC - 1);
+      case ($urandom % 8)
+        0: if (!model.port_moving[v]) config_write(REG_PORT + 8'(v), 32'($urandom % NUM_PORTS));
+        1: config_write(REG_BORROW + 8'(v), 32'($urandom % 2048));
+        2: config_access(OP_WRITE, REG_RESERVE + 8'(v), 32'(16 + $urandom % 200), value, '1, -1);
+        3: config_write(REG_INJECT, 32'(1 + $urandom % 3));
+        4: send_data(NUM_VC + $urandom % (16 - NUM_VC), 2'b00, 1);
+        5: config_read(REG_VCSTATUS + 8'(v), value, 32'h0);
+        default: ;
+      endcase
+
+      tick(150 + $urandom % 100);
+      if (epoch % 6 == 5) note($sformatf("random: epoch %0d, %0d flits delivered, %0d owed",
+                                         epoch + 1, model.delivered_total, model.outstanding()));
+
+      // one reset in mid-traffic
+      if (epoch == reset_epoch) begin
+        note("random: reset in mid-traffic");
+        apply_reset(2 + $urandom % 6, 1);
+      end
+    end
+
+    // Drain, then read counters that rewinds cannot change
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(5000, "random drain");
+    config_read(REG_CORRECTED, value, 32'h0);
+    config_read(REG_UNCORRECTABLE, value, 32'h0);
+    config_read(REG_DROPPED, value);
+    config_read(REG_STOPPED, value);
+    note($sformatf("random: dropped %0d, %0d flits delivered since the last reset", model.dropped, model.delivered_total));
+  endtask
+
+  // Main
+  initial begin
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    start();
+    case (test)
+      "workload": run_workload();
+      "idle": run_idle();
+      "backpressure": run_backpressure();
+      "slowready": run_slowready();
+      "reset": run_reset();
+      "poolfull": run_poolfull();
+      "config": run_config();
+      "errors": run_errors();
+      "drain": run_drain();
+      "random": run_random();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+    wait_quiet(2000, "end of run");
+    tick(40);
+    note($sformatf("%s: %0d flits delivered, %0d dropped on purpose, %0d errors",
+                   test, model.delivered_total, model.dropped_sent, model.errors));
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", model.errors);
+    end
+    $finish;
+  end
+
+endmodule
