@@ -1,0 +1,137 @@
+# Chatham-RXB build
+
+LEVEL ?= rxb_bank
+SHELL := /bin/bash
+
+include tools/tools.mk
+-include models/model.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+BUILD := build/$(LEVEL)
+FLOW := flow/$(LEVEL)
+export RESULTS := $(abspath $(BUILD))
+export REPORTS := $(abspath $(BUILD)/reports)
+export SDC_FILE := $(abspath constraints/$(LEVEL).sdc)
+LOGS := $(BUILD)/logs
+
+# RTL of each level
+RTL_rxb_bank := rtl/rxb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+RTL_rxb_top := rtl/rxb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+RTL ?= $(RTL_$(LEVEL))
+
+# Slow-corner libraries for synthesis, macros last
+VTS := RVT LVT
+CELL_GROUPS := SEQ INVBUF SIMPLE AO OA
+SLOW_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),\
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC* DFFHQx4* DHL* DLL* DFFL*
+
+# The top takes the bank partition as a black box with its abstract
+export BANK_VIEWS ?= build/rxb_bank/views
+BLACKBOX_rxb_top := rxb_bank
+VIEW_LIBS_rxb_top := $(wildcard $(BANK_VIEWS)/rxb_bank_SS.lib)
+VIEW_LEFS_rxb_top := $(wildcard $(BANK_VIEWS)/rxb_bank.lef)
+
+# Layout stages of each level, in order
+STAGES_rxb_bank := 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_pdn 3_1_gplace 3_2_scan_stitch 3_3_place \
+  4_cts 5_route 6_final
+STAGES_rxb_top := 2_1_floorplan 2_3_pins 2_4_pdn 3_1_gplace 3_3_place 4_cts 5_route 6_final
+STAGES := $(STAGES_$(LEVEL))
+SCRIPT_2_1_floorplan := floorplan.tcl
+SCRIPT_2_2_scan_swap := scan_swap.tcl
+SCRIPT_2_3_pins := pins.tcl
+SCRIPT_2_4_pdn := pdn.tcl
+SCRIPT_3_1_gplace := gplace.tcl
+SCRIPT_3_2_scan_stitch := scan_stitch.tcl
+SCRIPT_3_3_place := place.tcl
+SCRIPT_4_cts := cts.tcl
+SCRIPT_5_route := route.tcl
+SCRIPT_6_final := final.tcl
+
+# Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
+# only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
+.PHONY: all synth floorplan place cts route final ci-flow views picture check-floorplan early clean-level FORCE
+all: final
+
+define hash_key
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; cat $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "key changed: $@"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.key: $(RTL) constraints/$(LEVEL).sdc $(SYNTH_SCRIPT) tools/tools.mk $(VIEW_LIBS_$(LEVEL)) \
+  $(VIEW_LEFS_$(LEVEL)) FORCE
+	$(hash_key)
+
+$(BUILD)/synth.done: $(BUILD)/synth.key
+	@mkdir -p $(LOGS)
+	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(RESULTS)/synth.v SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FILE) \
+	  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(VIEW_LIBS_$(LEVEL))" SYNTH_LEFS="$(SYNTH_LEFS) $(VIEW_LEFS_$(LEVEL))" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(BLACKBOX_$(LEVEL))" \
+	  $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+	cp $< $@
+
+synth: $(BUILD)/synth.done
+
+# Layout stages
+define stage_rule
+$(BUILD)/$(1).key: $(FLOW)/$(SCRIPT_$(1)) $(FLOW)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk \
+  $(BUILD)/$(2).done FORCE
+	$$(hash_key)
+
+$(BUILD)/$(1).done: $(BUILD)/$(1).key
+	@mkdir -p $(LOGS) $(REPORTS)
+	$$(PNR_RUN) -log $(LOGS)/$(1).log $(FLOW)/$(SCRIPT_$(1))
+	cp $$< $$@
+endef
+$(foreach i,$(shell seq $(words $(STAGES))),\
+  $(eval $(call stage_rule,$(word $(i),$(STAGES)),$(word $(i),synth $(STAGES)))))
+
+stage_done = $(BUILD)/$(1).done
+floorplan: $(call stage_done,2_4_pdn)
+place: $(call stage_done,3_3_place)
+cts: $(call stage_done,4_cts)
+route: $(call stage_done,5_route)
+final: $(call stage_done,6_final)
+
+# Continuous integration: the bank through global placement, scan stitching and legalization, then the
+# floorplan check
+ci-flow:
+	$(MAKE) LEVEL=rxb_bank place
+	$(MAKE) LEVEL=rxb_bank check-floorplan
+
+check-floorplan: $(BUILD)/3_3_place.done
+	$(VIEWER) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Early sign-off of the placed design
+early: $(BUILD)/3_3_place.done
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j 4 --out $(BUILD)/signoff_early --early $(BUILD)/3_3_place.def
+
+# Layout picture
+picture: $(BUILD)/3_3_place.done
+	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_OUT=$(RESULTS)/$(LEVEL)_place.png \
+	  PICTURE_LEFS="$(abspath $(VIEW_LEFS_$(LEVEL)))" \
+	  $(VIEWER_RUN) scripts/picture.tcl
+
+# Abstract for the level above: LEF and one Liberty file per corner
+VIEW_STAGE ?= 6_final
+views: $(BUILD)/$(VIEW_STAGE).done
+	for corner in SS TT FF; do \
+	  VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner SDC_NO_DRIVERS=1 \
+	    $(PNR_RUN) -log $(LOGS)/views_$$corner.log $(FLOW)/views.tcl || exit 1; \
+	done
+
+clean-level:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,86 @@
+# Chatham-RXB top constraints
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 941.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Mode
+if {$mode eq "shift"} {
+    # Hold scan_en high because shift mode times only the chains, with every clock gate open
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Hold scan_en low because functional mode never shifts
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Derate the SRAMs by 10% because their Liberty has a typical view only. They are linked only in a
+# flat session across both levels, so the derate is skipped where the partitions are abstracts.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64}]
+if {[llength $typical_only] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# Port groups
+set ingress [get_ports {rx_valid rx_vc* rx_type* rx_data*}]
+set credit [get_ports {crd_valid crd_init crd_count*}]
+set ready [get_ports {cons0_ready cons1_ready cons2_ready cons3_ready}]
+set consumer [get_ports {cons*_valid cons*_data* cons*_vc* cons*_type* cons*_err*}]
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Link ingress and credit return
+set_input_delay {*}$outside -min 0 $ingress
+set_input_delay {*}$outside -max 425 $ingress
+set_output_delay {*}$outside -min 0 $credit
+set_output_delay {*}$outside -max 375 $credit
+
+# Consumer ports
+set_input_delay {*}$outside -min 0 $ready
+set_input_delay {*}$outside -max 495 $ready
+set_output_delay {*}$outside -min 0 $consumer
+set_output_delay {*}$outside -max 470 $consumer
+
+# Scan ports carry data in shift mode only, and are held to the cycle otherwise
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_input_delay {*}$outside -max 4000 $scan_inputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+    set_output_delay {*}$outside -max 4000 $scan_outputs
+} else {
+    set_input_delay {*}$outside 0 $scan_inputs
+    set_output_delay {*}$outside 0 $scan_outputs
+}
+
+# Asynchronous reset
+# rst_n reaches only the reset synchronizer, whose first stage resolves it. The bound keeps its wire
+# within one functional cycle, and hold is left out because the synchronizer retimes the release.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

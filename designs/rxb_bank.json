@@ -1,0 +1,52 @@
+{
+  "top": "rxb_bank",
+  "files": [
+    "rtl/rxb_pkg.sv",
+    "rtl/common/rxb_clock_gate.sv",
+    "rtl/common/rxb_reset_sync.sv",
+    "rtl/common/rxb_sram_256x128.sv",
+    "rtl/common/rxb_sram_256x64.sv",
+    "rtl/bank/rxb_secded_encode.sv",
+    "rtl/bank/rxb_secded_decode.sv",
+    "rtl/bank/rxb_bank_write.sv",
+    "rtl/bank/rxb_bank_read.sv",
+    "rtl/bank/rxb_bus_station.sv",
+    "rtl/bank/rxb_free_map.sv",
+    "rtl/bank/rxb_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rxb_tb",
+    "files": [
+      "rtl/top/rxb_clock_control.sv",
+      "rtl/top/rxb_ingress.sv",
+      "rtl/top/rxb_credit.sv",
+      "rtl/top/rxb_config.sv",
+      "rtl/top/rxb_offer_queue.sv",
+      "rtl/top/rxb_alloc.sv",
+      "rtl/top/rxb_sched.sv",
+      "rtl/top/rxb_core_flight.sv",
+      "rtl/top/rxb_output_stage.sv",
+      "rtl/top/rxb_core.sv",
+      "rtl/top/rxb_stations.sv",
+      "rtl/top/rxb_top.sv",
+      "tb/models/rxb_sram_fault_pkg.sv",
+      "tb/rxb_ref_pkg.sv",
+      "tb/rxb_link_model.sv",
+      "tb/rxb_consumer_model.sv",
+      "tb/rxb_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": null,
+  "model": null,
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rxb_bank/settings.tcl", "sdc": ["constraints/rxb_bank.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

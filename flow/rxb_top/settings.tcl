@@ -1,0 +1,129 @@
+# Top layout settings
+
+set design rxb_top
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $results $reports
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set rc_rules $platform/rcx_patterns.rules
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC* DHL* DLL* DFFL*}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Partition abstract
+set bank_master rxb_bank
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_views $::env(BANK_VIEWS)
+} else {
+  set bank_views [file join [file dirname $results] rxb_bank views]
+}
+set bank_lef $bank_views/rxb_bank.lef
+proc bank_lib {corner} {
+  return $::bank_views/rxb_bank_$corner.lib
+}
+
+# Corners
+proc corner_libs {corner} {
+  set dir $::platform/lib/NLDM
+  set libs {}
+  foreach vt {RVT LVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend libs [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+  }
+  return $libs
+}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Constraints
+set sdc_file $::env(SDC_FILE)
+
+# Floorplan, in um
+set south_end 30.0
+set north_end 40.0
+set channel_width 10.0
+set channel_limit 12.0
+set spine_width 40.0
+set macro_halo 2.0
+set tap_distance 25
+set station_pattern u_stations*
+set station_density 0.35
+
+# Pins
+set south_pin_span 120.0
+set north_pin_margin 10.0
+set pin_hor_layer M4
+set pin_ver_layers M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.1
+# Keep half of M2 in the north end for the cells' own hookups, so that the crossing of the consumer
+# buses takes M4 and M6 there. Over rows 2 and 3 the partitions leave the top only M6 and M7.
+set north_end_adjustment {M2 0.5}
+
+# Power grid
+set rail_width 0.018
+set cell_strap {M3 0.090 0.162 4.32}
+set mesh {
+  M6 0.288 0.096 10.8 2.0
+  M7 0.544 0.096 10.8 2.0
+  M8 1.600 1.000 25.2 6.0
+  M9 1.600 1.000 25.2 6.0
+}
+set bump_pitch 50.4
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+
+# Repair
+set setup_margin 0.0
+set hold_margin 10
+
+# Load a saved stage with its constraints
+proc open_stage {name} {
+  read_stage_views
+  read_db $::results/$name.odb
+  read_sdc $::sdc_file
+  read_rc
+  set_dont_use $::dont_use
+}
+
+# Set wire and via values
+# The platform gives M8 and M9 no resistance, which stops the grid analysis, so they take the
+# extraction rules' values.
+proc read_rc {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Read the cells' and the partition's timing views
+# The partition's Liberty is read when the bank flow has written it; without it the paths into and
+# out of the partitions are not timed, which the log says.
+proc read_stage_views {} {
+  foreach lib [corner_libs $::corner] {
+    read_liberty $lib
+  }
+  if {[file exists [bank_lib $::corner]]} {
+    read_liberty [bank_lib $::corner]
+  } else {
+    puts "note: no partition timing view [bank_lib $::corner]; paths through the partitions are not timed"
+  }
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}

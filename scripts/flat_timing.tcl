@@ -1,0 +1,87 @@
+# Flat timing across both levels
+
+proc fail {message} {
+  puts "FLAT FAIL: $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+  return $path
+}
+
+# Take one mode and corner a session, and each level's sign-off folder
+foreach name {MODE CORNER} {
+  if {![info exists ::env($name)]} {
+    fail "set $name (mode func or shift, corner SS, TT or FF)"
+  }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+  fail "unknown mode $mode or corner $corner"
+}
+set top_out [expr {[info exists ::env(TOP_SIGNOFF)] ? $::env(TOP_SIGNOFF) : "build/signoff/rxb_top"}]
+set bank_out [expr {[info exists ::env(BANK_SIGNOFF)] ? $::env(BANK_SIGNOFF) : "build/signoff/rxb_bank"}]
+set reports build/flat_timing
+file mkdir $reports
+set label ${mode}_$corner
+puts "flat timing: mode $mode, corner $corner"
+
+# Read the cells of the corner and the SRAMs
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    if {![llength $found]} {
+      fail "no $group $vt library at $corner"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+read_liberty [need $lib_dir/fakeram_256x128.lib]
+read_liberty [need $lib_dir/fakeram_256x64.lib]
+
+# Link both levels' final netlists
+read_verilog [need $bank_out/layout/final.v]
+read_verilog [need $top_out/layout/final.v]
+link_design rxb_top
+
+# Annotate the top and every partition copy
+set banks [get_cells -quiet u_bank*]
+if {[llength $banks] != 8} {
+  fail "expected eight partitions, found [llength $banks]"
+}
+read_spef [need $top_out/parasitics/$corner.spef]
+foreach bank [lsort [get_full_name $banks]] {
+  read_spef -path $bank [need $bank_out/parasitics/$corner.spef]
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unreadable parasitic annotation report"
+}
+if {$missing > 0 || $partial > 0} {
+  fail "$missing drivers without parasitics and $partial only partly annotated"
+}
+
+# Read the top's constraints with a built tree
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc [need constraints/rxb_top.sdc]
+
+# Report setup and hold across the levels
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/$label.setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/$label.hold.txt
+report_tns > $reports/$label.tns.txt
+puts [format "FIGURE flat_setup_slack_%s_ns %.4f" $label [expr {[sta::time_sta_ui $setup] / 1000.0}]]
+puts [format "FIGURE flat_hold_slack_%s_ns %.4f" $label [expr {[sta::time_sta_ui $hold] / 1000.0}]]
+if {$setup < 0 || $hold < 0} {
+  fail "negative slack at $label, see $reports/$label.setup.txt and .hold.txt"
+}
+puts "FLAT PASS: $label"
