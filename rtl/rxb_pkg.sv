@@ -1,6 +1,6 @@
 // Chatham-RXB shared constants
 `ifndef RXB_NUM_VC
-`define RXB_NUM_VC 8
+`define RXB_NUM_VC 6
 `endif
 
 package rxb_pkg;
@@ -44,7 +44,7 @@ package rxb_pkg;
     return slot[10:8];
   endfunction
 
-  function automatic logic [1:0] bank_row(input logic [2:0] bank);
+  function automatic logic [1:0] row_of_bank(input logic [2:0] bank);
     return bank[2:1];
   endfunction
 

@@ -1,0 +1,87 @@
+// Reset window and partition clock gates
+module rxb_clock_control
+  import rxb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic ingress_valid,
+  input  logic pool_busy,
+  input  logic [NUM_BANKS-1:0] bank_active,
+
+  output logic rst_sync_n,
+  output logic window,
+  output logic [NUM_BANKS-1:0] bank_rst_n,
+  output logic [NUM_BANKS-1:0] bank_clk
+);
+
+  localparam int HOLD_CYCLES = 24;
+  localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
+  localparam int WINDOW_BITS = $clog2(RESET_WINDOW);
+
+  logic [WINDOW_BITS-1:0] window_count;
+  logic [NUM_BANKS-1:0][HOLD_BITS-1:0] hold_count;
+  logic [NUM_BANKS-1:0] gate_enable;
+
+  // synchronize the port reset
+  rxb_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_sync_n(rst_sync_n)
+  );
+
+  // count the window after release
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      window_count <= WINDOW_BITS'(RESET_WINDOW - 1);
+      window <= 1'b1;
+    end else begin
+      if (window_count != '0) begin
+        window_count <= window_count - 1'b1;
+      end
+      window <= window_count != '0;
+    end
+  end
+
+  // stage each partition reset on the free-running clock
+  always_ff @(posedge clk) begin
+    bank_rst_n <= {NUM_BANKS{rst_sync_n}};
+  end
+
+  // hold each gate open after the window and after traffic
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!rst_sync_n) begin
+        hold_count[b] <= '0;
+      end else if (window || bank_active[b] || ingress_valid) begin
+        hold_count[b] <= HOLD_BITS'(HOLD_CYCLES);
+      end else if (hold_count[b] != '0) begin
+        hold_count[b] <= hold_count[b] - 1'b1;
+      end
+    end
+  end
+
+  // open in reset, window, traffic and hold
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      gate_enable[b] = !rst_sync_n
+                    || window
+                    || pool_busy
+                    || bank_active[b]
+                    || ingress_valid
+                    || hold_count[b] != '0;
+    end
+  end
+
+  // gate each partition clock
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_gate
+    rxb_clock_gate u_gate (
+      .clk(clk),
+      .enable(gate_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk[b])
+    );
+  end
+
+endmodule

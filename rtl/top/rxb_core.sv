@@ -1,0 +1,1041 @@
+// Allocator, schedulers and output stages
+module rxb_core
+  import rxb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic window,
+
+  input  logic alloc_valid,
+  input  vc_t alloc_vc,
+
+  input  logic port_wr_valid,
+  input  vc_t port_wr_vc,
+  input  logic [1:0] port_wr_value,
+
+  input  logic [NUM_BANKS-1:0] ptr_valid,
+  input  logic [NUM_BANKS-1:0][SLOT_BITS-1:0] ptr_next,
+  input  logic [NUM_BANKS-1:0] ptr_err,
+
+  input  logic [NUM_BANKS-1:0] fs_offer_valid,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] fs_offer_index,
+
+  input  logic [NUM_PORTS-1:0] north_valid,
+  input  logic [NUM_PORTS-1:0][FLIT_BITS-1:0] north_data,
+  input  logic [NUM_PORTS-1:0][VC_BITS-1:0] north_vc,
+  input  logic [NUM_PORTS-1:0][TYPE_BITS-1:0] north_type,
+  input  logic [NUM_PORTS-1:0][1:0] north_err,
+
+  input  logic [NUM_PORTS-1:0] consk_ready,
+
+  output logic wr_cmd_valid,
+  output slot_t wr_cmd_slot,
+  output slot_t wr_cmd_next,
+
+  output logic [NUM_BANKS-1:0] rd_cmd_valid,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] rd_cmd_index,
+  output logic [NUM_BANKS-1:0][1:0] rd_cmd_bus,
+  output logic [NUM_BANKS-1:0] rd_cmd_fresh,
+
+  output logic [NUM_BANKS-1:0] pr_valid,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] pr_index,
+
+  output logic [NUM_BANKS-1:0] fs_take,
+  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0] fs_free_valid,
+  output logic [NUM_BANKS-1:0][NUM_PORTS*INDEX_BITS-1:0] fs_free_index,
+
+  output logic [NUM_PORTS-1:0] consk_valid,
+  output logic [NUM_PORTS-1:0][FLIT_BITS-1:0] consk_data,
+  output logic [NUM_PORTS-1:0][VC_BITS-1:0] consk_vc,
+  output logic [NUM_PORTS-1:0][TYPE_BITS-1:0] consk_type,
+  output logic [NUM_PORTS-1:0][1:0] consk_err,
+
+  output logic [NUM_PORTS-1:0] accept_valid,
+  output logic [NUM_PORTS-1:0][VC_BITS-1:0] accept_vc,
+
+  output logic [NUM_VC-1:0][1:0] vc_port,
+  output logic [NUM_VC-1:0] vc_port_pending,
+  output logic [NUM_VC-1:0] vc_stopped,
+
+  output logic [NUM_BANKS-1:0] bank_active,
+  output logic pool_busy
+);
+
+  localparam int CHAIN_BITS = $clog2(NUM_CHAINS);
+  localparam int RECORD_DEPTH = 2;
+  localparam int SURPLUS_FIRST = NUM_CHAINS;
+  localparam int SURPLUS_LAST = NUM_BANKS * TAILS_PER_BANK - 1;
+
+  // chain tables
+  slot_t tail_q [NUM_CHAINS];
+  slot_t read_slot_q [NUM_CHAINS];
+  slot_t deliver_slot_q [NUM_CHAINS];
+  logic [NUM_CHAINS-1:0] waiting_q;
+
+  // per VC state
+  logic [1:0] write_chain_q [NUM_VC];
+  logic [1:0] read_chain_q [NUM_VC];
+  logic [1:0] deliver_chain_q [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_q [NUM_VC];
+  logic [COUNT_BITS-1:0] held_q [NUM_VC];
+  logic [NUM_VC-1:0] epoch_q;
+  logic [NUM_VC-1:0] stopped_q;
+  logic [NUM_VC-1:0] pending_q;
+  logic [1:0] port_q [NUM_VC];
+  logic [1:0] pending_port_q [NUM_VC];
+
+  // recent-write record, entry i was decided i + 1 cycles ago
+  logic [RECORD_DEPTH-1:0] record_valid_q;
+  logic [CHAIN_BITS-1:0] record_chain_q [RECORD_DEPTH];
+  slot_t record_slot_q [RECORD_DEPTH];
+  slot_t record_next_q [RECORD_DEPTH];
+
+  // meta bookings, bit i covers real edge m + 3 + i
+  logic [2:0] booked_q [NUM_BANKS];
+
+  // port state
+  logic [NUM_VC-1:0] turn_q [NUM_PORTS];
+  logic [1:0] priority_q;
+
+  // allocation
+  logic spare_valid;
+  slot_t spare_slot;
+  logic [CHAIN_BITS-1:0] write_chain;
+  slot_t write_slot;
+  logic [2:0] write_bank;
+  logic [NUM_VC-1:0] alloc_hit;
+
+  // candidate of each VC, registered from the next state
+  logic [NUM_VC-1:0] ready_q;
+  logic [NUM_VC-1:0] late_q;
+  logic [NUM_VC-1:0] fresh_q;
+  slot_t candidate_q [NUM_VC];
+  slot_t fresh_next_q [NUM_VC];
+  logic [NUM_VC-1:0] early;
+  logic [NUM_CHAINS-1:0] chain_returning;
+  slot_t chain_value [NUM_CHAINS];
+
+  // in-flight records
+  logic [7:0] stage_valid [NUM_PORTS];
+  vc_t stage_vc [NUM_PORTS][8];
+  logic [1:0] next_ret_chain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_ret_epoch;
+  slot_t next_ret_next [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_ret_fresh;
+  logic [NUM_PORTS-1:0] next_ret_discard;
+  logic [NUM_PORTS-1:0] ret_discard;
+  logic [NUM_PORTS-1:0] arrive_discard;
+  logic [1:0] ret_chain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] ret_epoch;
+  slot_t ret_slot [NUM_PORTS];
+  slot_t ret_next [NUM_PORTS];
+  logic [NUM_PORTS-1:0] ret_fresh;
+  logic [1:0] arrive_chain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] arrive_epoch;
+  slot_t arrive_slot [NUM_PORTS];
+  slot_t arrive_next [NUM_PORTS];
+
+  // pointer returns
+  logic [NUM_PORTS-1:0] ret_current;
+  slot_t returned [NUM_PORTS];
+  logic [NUM_PORTS-1:0] returned_err;
+  slot_t ret_value [NUM_PORTS];
+
+  // port choice
+  logic [NUM_VC-1:0] eligible [NUM_PORTS];
+  logic [NUM_VC-1:0] late_vc [NUM_PORTS];
+  logic [NUM_PORTS-1:0] late_ready;
+  logic [NUM_PORTS-1:0] late_ok;
+  logic [NUM_VC-1:0] grant_early [NUM_PORTS];
+  logic [NUM_VC-1:0] grant_late [NUM_PORTS];
+  logic [NUM_VC-1:0] grant [NUM_PORTS];
+  logic [NUM_PORTS-1:0] any_early;
+  logic [NUM_PORTS-1:0] any_late;
+  logic [NUM_PORTS-1:0] late_wins;
+
+  // picks and issue
+  logic [NUM_PORTS-1:0] pick_valid;
+  logic [NUM_PORTS-1:0] pick_late;
+  slot_t pick_slot [NUM_PORTS];
+  slot_t pick_next [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pick_fresh;
+  vc_t pick_vc [NUM_PORTS];
+  logic [1:0] pick_chain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pick_epoch;
+  logic [2:0] pick_bank [NUM_PORTS];
+  logic [NUM_PORTS-1:0] cancel;
+  logic [NUM_PORTS-1:0] lose;
+  logic [NUM_PORTS-1:0] win;
+  logic [NUM_VC-1:0] issued;
+
+  // output stages
+  logic [NUM_PORTS-1:0] arrive_current;
+  logic [1:0] arrive_expected [NUM_PORTS];
+  logic [NUM_PORTS-1:0] take;
+  logic [NUM_PORTS-1:0] drop;
+  logic [NUM_PORTS-1:0] accept;
+  slot_t accept_slot [NUM_PORTS];
+  logic [NUM_PORTS-1:0] hold;
+  logic [NUM_PORTS-1:0] skid_valid;
+  vc_t skid_vc [NUM_PORTS];
+  logic [NUM_VC-1:0] take_hit;
+  logic [NUM_VC-1:0] drop_hit;
+  logic [1:0] take_chain [NUM_VC];
+  slot_t take_next [NUM_VC];
+
+  // frees
+  logic [INDEX_BITS-1:0] free_index_q [NUM_PORTS];
+  logic [2:0] init_count_q;
+  logic init_free;
+
+  logic [NUM_VC-1:0] busy;
+  logic [COUNT_BITS-1:0] held_up [NUM_VC];
+  logic [COUNT_BITS-1:0] held_down [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_up [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_down [NUM_VC];
+  logic [1:0] read_chain_next [NUM_VC];
+  logic [NUM_VC-1:0] nonempty_q;
+  logic [NUM_VC-1:0] avail_many;
+  logic [NUM_VC-1:0] avail_single;
+  logic [NUM_VC-1:0] avail_single_up;
+  logic [NUM_VC-1:0] avail_single_down;
+  logic [NUM_VC-1:0] held_single;
+  logic [NUM_VC-1:0] held_single_up;
+
+  // chain number of a VC and its chain counter
+  function automatic int chain_of(input int vc, input logic [1:0] chain);
+    return 4 * vc + int'(chain);
+  endfunction
+
+  // rank of a port under the rotating priority
+  function automatic logic [1:0] port_rank(input logic [1:0] port, input logic [1:0] first);
+    return port - first;
+  endfunction
+
+  // spare slot, offered-slot queues and takes
+  rxb_alloc u_alloc (
+    .clk,
+    .rst_n,
+    .fs_offer_valid,
+    .fs_offer_index,
+    .fs_take,
+    .use_spare(alloc_valid),
+    .spare_valid,
+    .spare_slot
+  );
+
+`ifndef SYNTHESIS
+  // allocation never finds no spare slot
+  property spare_present;
+    @(posedge clk) disable iff (!rst_n)
+      alloc_valid |-> spare_valid;
+  endproperty
+
+  assert property (spare_present)
+    else $error("allocation found no spare slot");
+`endif
+
+  // find the write chain and its tail slot
+  always_comb begin
+    write_chain = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      alloc_hit[v] = alloc_valid && (alloc_vc == VC_BITS'(v));
+      if (alloc_vc == VC_BITS'(v)) begin
+        write_chain = CHAIN_BITS'(chain_of(v, write_chain_q[v]));
+      end
+    end
+  end
+
+  assign write_slot = tail_q[write_chain];
+  assign write_bank = slot_bank(write_slot);
+
+  // register the write command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_cmd_valid <= 1'b0;
+    end else begin
+      wr_cmd_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      wr_cmd_slot <= write_slot;
+      wr_cmd_next <= spare_slot;
+    end
+  end
+
+  // in-flight record of each port
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_flight
+    rxb_core_flight u_flight (
+      .clk,
+      .rst_n,
+      .issue_valid(win[k]),
+      .issue_vc(pick_vc[k]),
+      .issue_chain(pick_chain[k]),
+      .issue_epoch(pick_epoch[k]),
+      .issue_slot(pick_slot[k]),
+      .issue_next(pick_next[k]),
+      .issue_fresh(pick_fresh[k]),
+      .issue_discard(pick_late[k] && returned_err[k]),
+      .return_next(returned[k]),
+      .stage_valid(stage_valid[k]),
+      .stage_vc(stage_vc[k]),
+      .next_ret_chain(next_ret_chain[k]),
+      .next_ret_epoch(next_ret_epoch[k]),
+      .next_ret_next(next_ret_next[k]),
+      .next_ret_fresh(next_ret_fresh[k]),
+      .next_ret_discard(next_ret_discard[k]),
+      .ret_chain(ret_chain[k]),
+      .ret_epoch(ret_epoch[k]),
+      .ret_slot(ret_slot[k]),
+      .ret_next(ret_next[k]),
+      .ret_fresh(ret_fresh[k]),
+      .ret_discard(ret_discard[k]),
+      .arrive_chain(arrive_chain[k]),
+      .arrive_epoch(arrive_epoch[k]),
+      .arrive_slot(arrive_slot[k]),
+      .arrive_next(arrive_next[k]),
+      .arrive_discard(arrive_discard[k])
+    );
+  end
+
+  // select the returning pointer of each port
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_return
+    assign returned[k] = ptr_next[slot_bank(ret_slot[k])];
+    assign returned_err[k] = ptr_err[slot_bank(ret_slot[k])];
+    always_comb begin
+      ret_current[k] = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (stage_vc[k][3] == VC_BITS'(v)) begin
+          ret_current[k] = stage_valid[k][3] && !ret_discard[k] && (ret_epoch[k] == epoch_q[v]);
+        end
+      end
+    end
+    assign ret_value[k] = ret_fresh[k] ? ret_next[k] : returned[k];
+  end
+
+  // pointers returning to each chain this cycle
+  always_comb begin
+    for (int c = 0; c < NUM_CHAINS; c++) begin
+      chain_returning[c] = 1'b0;
+      chain_value[c] = '0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        if (ret_current[k] && (stage_vc[k][3] == VC_BITS'(c / 4)) && (ret_chain[k] == 2'(c % 4))) begin
+          chain_returning[c] = 1'b1;
+          chain_value[c] = ret_value[k];
+        end
+      end
+    end
+  end
+
+  // Prepare next cycle's candidate of every VC for each outcome of this cycle (stay, one
+  // issue, rewind), so that the issue and the drop only select. Only a pointer returning
+  // next cycle for a waiting chain (a late candidate) is left to the bank pointer register.
+  typedef struct packed {
+    logic ready;
+    logic late;
+    logic fresh;
+    slot_t slot;
+    slot_t next;
+  } candidate_t;
+
+  function automatic candidate_t prepare(input int v, input logic [1:0] read_chain, input logic epoch, input logic single, input logic rewind);
+    candidate_t result;
+    logic [CHAIN_BITS-1:0] chain;
+    logic waiting;
+    logic bypass;
+    logic bypass_real;
+    slot_t bypass_next;
+    slot_t read_slot;
+    chain = CHAIN_BITS'(chain_of(v, read_chain));
+
+    // pointer wait and read slot
+    waiting = !rewind && waiting_q[chain] && !chain_returning[chain];
+    if (rewind) begin
+      read_slot = deliver_slot_q[chain];
+    end else if (chain_returning[chain]) begin
+      read_slot = chain_value[chain];
+    end else begin
+      read_slot = read_slot_q[chain];
+    end
+
+    // pointer return next cycle
+    bypass = 1'b0;
+    bypass_real = 1'b0;
+    bypass_next = '0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (stage_valid[k][2] && !next_ret_discard[k] && (stage_vc[k][2] == VC_BITS'(v)) && (next_ret_chain[k] == read_chain) && (next_ret_epoch[k] == epoch)) begin
+        bypass = 1'b1;
+        bypass_real = !next_ret_fresh[k];
+        bypass_next = next_ret_next[k];
+      end
+    end
+
+    // fresh read of the chain's newest flit
+    result.fresh = 1'b0;
+    result.next = '0;
+    result.slot = waiting ? bypass_next : read_slot;
+    if (alloc_hit[v] && (write_chain_q[v] == read_chain) && (row_of_bank(slot_bank(write_slot)) != 2'd0) && single) begin
+      result.fresh = 1'b1;
+      result.slot = write_slot;
+      result.next = spare_slot;
+    end
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      if (record_valid_q[i] && (record_chain_q[i] == chain) && (int'(row_of_bank(slot_bank(record_slot_q[i]))) > i + 1) && single) begin
+        result.fresh = 1'b1;
+        result.slot = record_slot_q[i];
+        result.next = record_next_q[i];
+      end
+    end
+
+    result.late = !result.fresh && waiting && bypass_real;
+    result.ready = (!waiting || bypass) && !result.late;
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      late_q <= '0;
+      fresh_q <= '0;
+      nonempty_q <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        candidate_t stay;
+        candidate_t step;
+        candidate_t rewind;
+        candidate_t chosen;
+        stay = prepare(v, read_chain_q[v], epoch_q[v], alloc_hit[v] ? avail_single_up[v] : avail_single[v], 1'b0);
+        step = prepare(v, read_chain_next[v], epoch_q[v], alloc_hit[v] ? avail_single[v] : avail_single_down[v], 1'b0);
+        rewind = prepare(v, deliver_chain_q[v], !epoch_q[v], alloc_hit[v] ? held_single_up[v] : held_single[v], 1'b1);
+        if (drop_hit[v]) begin
+          chosen = rewind;
+          nonempty_q[v] <= alloc_hit[v] || (held_q[v] != '0);
+        end else if (issued[v]) begin
+          chosen = step;
+          nonempty_q[v] <= alloc_hit[v] || avail_many[v];
+        end else begin
+          chosen = stay;
+          nonempty_q[v] <= alloc_hit[v] || (avail_q[v] != '0);
+        end
+        ready_q[v] <= chosen.ready;
+        late_q[v] <= chosen.late;
+        fresh_q[v] <= chosen.fresh;
+        candidate_q[v] <= chosen.slot;
+        fresh_next_q[v] <= chosen.next;
+      end
+    end
+  end
+
+  assign early = ready_q & ~pending_q & ~stopped_q & nonempty_q;
+
+  // choose a VC on each port
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
+    always_comb begin
+      late_ready[k] = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        eligible[k][v] = early[v] && (port_q[v] == 2'(k)) && !hold[k];
+        late_vc[k][v] = late_q[v] && (port_q[v] == 2'(k));
+        if (late_vc[k][v] && !pending_q[v] && !stopped_q[v] && nonempty_q[v] && !hold[k]) begin
+          late_ready[k] = 1'b1;
+        end
+      end
+    end
+
+    // A late pick whose pointer word is uncorrectable still issues, marked for discard,
+    // because the error flag arrives too late to cancel it. The VC stops.
+    assign late_ok[k] = late_ready[k];
+
+    rxb_sched u_sched (
+      .eligible(eligible[k]),
+      .late_vc(late_vc[k]),
+      .late_ready(late_ready[k]),
+      .late_ok(late_ok[k]),
+      .turn(turn_q[k]),
+      .grant_early(grant_early[k]),
+      .grant_late(grant_late[k]),
+      .grant(grant[k]),
+      .any_early(any_early[k]),
+      .any_late(any_late[k]),
+      .late_wins(late_wins[k])
+    );
+
+    // Gather the pick under both grants, then let the late select choose.
+    always_comb begin
+      slot_t slot_early;
+      slot_t slot_late;
+      slot_t next_early;
+      slot_t next_late;
+      logic fresh_early;
+      logic fresh_late;
+      vc_t vc_early;
+      vc_t vc_late;
+      logic [1:0] chain_early;
+      logic [1:0] chain_late;
+      logic epoch_early;
+      logic epoch_late;
+      slot_early = '0;
+      slot_late = '0;
+      next_early = '0;
+      next_late = '0;
+      fresh_early = 1'b0;
+      fresh_late = 1'b0;
+      vc_early = '0;
+      vc_late = '0;
+      chain_early = '0;
+      chain_late = '0;
+      epoch_early = 1'b0;
+      epoch_late = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (grant_early[k][v]) begin
+          slot_early = slot_early | candidate_q[v];
+          next_early = next_early | fresh_next_q[v];
+          fresh_early = fresh_early | fresh_q[v];
+          vc_early = vc_early | VC_BITS'(v);
+          chain_early = chain_early | read_chain_q[v];
+          epoch_early = epoch_early | epoch_q[v];
+        end
+        if (grant_late[k][v]) begin
+          slot_late = slot_late | candidate_q[v];
+          next_late = next_late | fresh_next_q[v];
+          fresh_late = fresh_late | fresh_q[v];
+          vc_late = vc_late | VC_BITS'(v);
+          chain_late = chain_late | read_chain_q[v];
+          epoch_late = epoch_late | epoch_q[v];
+        end
+      end
+      pick_late[k] = late_ok[k] && late_wins[k];
+      pick_valid[k] = late_ok[k] ? any_late[k] : any_early[k];
+      pick_vc[k] = late_ok[k] ? vc_late : vc_early;
+      pick_chain[k] = late_ok[k] ? chain_late : chain_early;
+      pick_epoch[k] = late_ok[k] ? epoch_late : epoch_early;
+      pick_next[k] = late_ok[k] ? next_late : next_early;
+      pick_fresh[k] = late_ok[k] ? (fresh_late && !late_wins[k]) : fresh_early;
+      if (pick_late[k]) begin
+        pick_slot[k] = returned[k];
+      end else begin
+        pick_slot[k] = late_ok[k] ? slot_late : slot_early;
+      end
+      pick_bank[k] = slot_bank(pick_slot[k]);
+    end
+  end
+
+  // Apply the bank rules after the choice. A port whose read meets the write or a booked
+  // meta SRAM issues nothing this cycle, which keeps the rules off the choice path.
+  always_comb begin
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      cancel[k] = (alloc_valid && (write_bank == pick_bank[k])) || (!pick_fresh[k] && booked_q[pick_bank[k]][0]);
+      lose[k] = 1'b0;
+      for (int other = 0; other < NUM_PORTS; other++) begin
+        if ((other != k) && (port_rank(2'(other), priority_q) < port_rank(2'(k), priority_q)) && pick_valid[other] && (pick_bank[other] == pick_bank[k])) begin
+          lose[k] = 1'b1;
+        end
+      end
+      win[k] = pick_valid[k] && !lose[k] && !cancel[k];
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      issued[v] = 1'b0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        issued[v] = issued[v] || (win[k] && grant[k][v]);
+      end
+    end
+  end
+
+  // issue register, one read per bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_cmd_valid <= '0;
+      rd_cmd_fresh <= '0;
+      pr_valid <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        rd_cmd_valid[b] <= 1'b0;
+        rd_cmd_fresh[b] <= 1'b0;
+        pr_valid[b] <= 1'b0;
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          if (win[k] && (pick_bank[k] == 3'(b))) begin
+            rd_cmd_valid[b] <= 1'b1;
+            rd_cmd_fresh[b] <= pick_fresh[k];
+            pr_valid[b] <= !pick_fresh[k];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        if (win[k] && (pick_bank[k] == 3'(b))) begin
+          rd_cmd_index[b] <= pick_slot[k][INDEX_BITS-1:0];
+          rd_cmd_bus[b] <= 2'(k);
+        end
+      end
+    end
+  end
+
+  assign pr_index = rd_cmd_index;
+
+  // output stage of each port
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_output
+    always_comb begin
+      arrive_current[k] = 1'b0;
+      arrive_expected[k] = '0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (stage_vc[k][7] == VC_BITS'(v)) begin
+          arrive_current[k] = stage_valid[k][7] && !arrive_discard[k] && (arrive_epoch[k] == epoch_q[v]);
+          arrive_expected[k] = deliver_chain_q[v];
+        end
+      end
+    end
+
+    rxb_output_stage u_output (
+      .clk,
+      .rst_n,
+      .window,
+      .arrive_valid(arrive_current[k]),
+      .arrive_vc(stage_vc[k][7]),
+      .arrive_slot(arrive_slot[k]),
+      .north_data(north_data[k]),
+      .north_type(north_type[k]),
+      .north_err(north_err[k]),
+      .consk_ready(consk_ready[k]),
+      .consk_valid(consk_valid[k]),
+      .consk_data(consk_data[k]),
+      .consk_vc(consk_vc[k]),
+      .consk_type(consk_type[k]),
+      .consk_err(consk_err[k]),
+      .take(take[k]),
+      .drop(drop[k]),
+      .accept(accept[k]),
+      .accept_slot(accept_slot[k]),
+      .hold(hold[k]),
+      .skid_valid(skid_valid[k]),
+      .skid_vc(skid_vc[k])
+    );
+  end
+
+  // takes and drops by VC
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      take_hit[v] = 1'b0;
+      drop_hit[v] = 1'b0;
+      take_chain[v] = '0;
+      take_next[v] = '0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        if (stage_vc[k][7] == VC_BITS'(v)) begin
+          take_hit[v] = take_hit[v] || take[k];
+          drop_hit[v] = drop_hit[v] || drop[k];
+          if (take[k]) begin
+            take_chain[v] = arrive_chain[k];
+            take_next[v] = arrive_next[k];
+          end
+        end
+      end
+    end
+  end
+
+  // update the chain tables
+  for (genvar c = 0; c < NUM_CHAINS; c++) begin : g_chain
+    localparam int V = c / 4;
+    localparam logic [1:0] J = 2'(c % 4);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_q[c] <= initial_tail(c);
+        read_slot_q[c] <= initial_tail(c);
+        deliver_slot_q[c] <= initial_tail(c);
+        waiting_q[c] <= 1'b0;
+      end else begin
+        // append at the tail
+        if (alloc_hit[V] && (write_chain_q[V] == J)) begin
+          tail_q[c] <= spare_slot;
+        end
+
+        // rewind, or take the returned pointer
+        if (drop_hit[V]) begin
+          read_slot_q[c] <= deliver_slot_q[c];
+        end else if (chain_returning[c]) begin
+          read_slot_q[c] <= chain_value[c];
+        end
+
+        if (drop_hit[V]) begin
+          waiting_q[c] <= 1'b0;
+        end else if (issued[V] && (read_chain_q[V] == J)) begin
+          waiting_q[c] <= 1'b1;
+        end else if (chain_returning[c]) begin
+          waiting_q[c] <= 1'b0;
+        end
+
+        // advance delivery
+        if (take_hit[V] && (take_chain[V] == J)) begin
+          deliver_slot_q[c] <= take_next[V];
+        end
+      end
+    end
+  end
+
+  // port drain check for a pending change
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      busy[v] = 1'b0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        for (int s = 0; s < 8; s++) begin
+          busy[v] = busy[v] || (stage_valid[k][s] && (stage_vc[k][s] == VC_BITS'(v)));
+        end
+        busy[v] = busy[v] || (consk_valid[k] && (consk_vc[k] == VC_BITS'(v)));
+        busy[v] = busy[v] || (skid_valid[k] && (skid_vc[k] == VC_BITS'(v)));
+      end
+    end
+  end
+
+  // Precompute counter steps so that the late issue and take only select.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      held_up[v] = held_q[v] + 1'b1;
+      held_down[v] = held_q[v] - 1'b1;
+      avail_up[v] = avail_q[v] + 1'b1;
+      avail_down[v] = avail_q[v] - 1'b1;
+      read_chain_next[v] = read_chain_q[v] + 2'd1;
+      avail_many[v] = (avail_q[v] > COUNT_BITS'(1));
+      avail_single[v] = (avail_q[v] != '0) && (avail_q[v] <= COUNT_BITS'(4));
+      avail_single_up[v] = (avail_q[v] <= COUNT_BITS'(3));
+      avail_single_down[v] = (avail_q[v] >= COUNT_BITS'(2)) && (avail_q[v] <= COUNT_BITS'(5));
+      held_single[v] = (held_q[v] != '0) && (held_q[v] <= COUNT_BITS'(4));
+      held_single_up[v] = (held_q[v] <= COUNT_BITS'(3));
+    end
+  end
+
+  // update per VC counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        write_chain_q[v] <= '0;
+        read_chain_q[v] <= '0;
+        deliver_chain_q[v] <= '0;
+        avail_q[v] <= '0;
+        held_q[v] <= '0;
+        port_q[v] <= 2'(v % NUM_PORTS);
+        pending_port_q[v] <= '0;
+      end
+      epoch_q <= '0;
+      stopped_q <= '0;
+      pending_q <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        write_chain_q[v] <= write_chain_q[v] + 2'(alloc_hit[v]);
+        deliver_chain_q[v] <= deliver_chain_q[v] + 2'(take_hit[v]);
+        if (alloc_hit[v] && !take_hit[v]) begin
+          held_q[v] <= held_up[v];
+        end else if (!alloc_hit[v] && take_hit[v]) begin
+          held_q[v] <= held_down[v];
+        end
+
+        // rewind to the oldest flit not taken
+        if (drop_hit[v]) begin
+          read_chain_q[v] <= deliver_chain_q[v];
+          avail_q[v] <= alloc_hit[v] ? held_up[v] : held_q[v];
+          epoch_q[v] <= !epoch_q[v];
+        end else begin
+          read_chain_q[v] <= issued[v] ? read_chain_next[v] : read_chain_q[v];
+          if (alloc_hit[v] && !issued[v]) begin
+            avail_q[v] <= avail_up[v];
+          end else if (!alloc_hit[v] && issued[v]) begin
+            avail_q[v] <= avail_down[v];
+          end
+        end
+
+        // stop on a bad pointer
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          if (ret_current[k] && !ret_fresh[k] && returned_err[k] && (stage_vc[k][3] == VC_BITS'(v))) begin
+            stopped_q[v] <= 1'b1;
+          end
+        end
+
+        // port change waits until the VC has drained
+        if (port_wr_valid && (port_wr_vc == VC_BITS'(v))) begin
+          pending_q[v] <= (port_wr_value != port_q[v]);
+          pending_port_q[v] <= port_wr_value;
+        end else if (pending_q[v] && !busy[v]) begin
+          port_q[v] <= pending_port_q[v];
+          pending_q[v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // recent-write record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid_q <= '0;
+    end else begin
+      record_valid_q <= {record_valid_q[RECORD_DEPTH-2:0], alloc_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_chain_q[0] <= write_chain;
+    record_slot_q[0] <= write_slot;
+    record_next_q[0] <= spare_slot;
+    for (int i = 1; i < RECORD_DEPTH; i++) begin
+      record_chain_q[i] <= record_chain_q[i-1];
+      record_slot_q[i] <= record_slot_q[i-1];
+      record_next_q[i] <= record_next_q[i-1];
+    end
+  end
+
+  // Book the meta SRAM in real time. A write or a fresh read decided now in row r uses it at
+  // real edge m + 3 + r, which a normal pointer read decided r cycles later would hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        booked_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic book;
+        int row;
+        row = int'(row_of_bank(3'(b)));
+        book = alloc_valid && (write_bank == 3'(b));
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          book = book || (win[k] && pick_fresh[k] && (pick_bank[k] == 3'(b)));
+        end
+        for (int i = 0; i < 3; i++) begin
+          booked_q[b][i] <= ((i < 2) ? booked_q[b][i+1] : 1'b0) || (book && (row == i + 1));
+        end
+      end
+    end
+  end
+
+  // round robin turns and port priority
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        turn_q[k] <= '1;
+      end
+      priority_q <= '0;
+    end else begin
+      priority_q <= priority_q + 2'd1;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        if (drop[k]) begin
+          for (int v = 0; v < NUM_VC; v++) begin
+            turn_q[k][v] <= (VC_BITS'(v) >= stage_vc[k][7]);
+          end
+        end else if (win[k]) begin
+          for (int v = 0; v < NUM_VC; v++) begin
+            turn_q[k][v] <= (VC_BITS'(v) > pick_vc[k]);
+          end
+        end
+      end
+    end
+  end
+
+  // Free the surplus reset tails once, early in the reset window, for an odd VC count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_count_q <= '0;
+    end else if (init_count_q != 3'd7) begin
+      init_count_q <= init_count_q + 3'd1;
+    end
+  end
+
+  assign init_free = (init_count_q == 3'd4) && (SURPLUS_FIRST <= SURPLUS_LAST);
+
+  // register frees and accepts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fs_free_valid <= '0;
+      accept_valid <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          fs_free_valid[b][k] <= accept[k] && (slot_bank(accept_slot[k]) == 3'(b));
+        end
+        for (int c = SURPLUS_FIRST; c <= SURPLUS_LAST; c++) begin
+          if (init_free && (c % NUM_BANKS == b)) begin
+            fs_free_valid[b][0] <= 1'b1;
+          end
+        end
+      end
+      accept_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (accept[k]) begin
+        free_index_q[k] <= accept_slot[k][INDEX_BITS-1:0];
+        accept_vc[k] <= consk_vc[k];
+      end
+    end
+    if (init_free) begin
+      free_index_q[0] <= INDEX_BITS'(TAILS_PER_BANK - 1);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        fs_free_index[b][INDEX_BITS*k +: INDEX_BITS] = free_index_q[k];
+      end
+    end
+  end
+
+  // status outputs
+  always_comb begin
+    pool_busy = 1'b0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      vc_port[v] = port_q[v];
+      pool_busy = pool_busy || (held_q[v] != '0);
+    end
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      pool_busy = pool_busy || (stage_valid[k] != '0) || consk_valid[k] || skid_valid[k];
+    end
+  end
+
+  assign vc_port_pending = pending_q;
+  assign vc_stopped = stopped_q;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_active[b] = rd_cmd_valid[b] || pr_valid[b] || fs_take[b] || (fs_free_valid[b] != '0);
+      bank_active[b] = bank_active[b] || (wr_cmd_valid && (slot_bank(wr_cmd_slot) == 3'(b)));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the read buses carry exactly the recorded reads
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_port
+    property north_matches;
+      @(posedge clk) disable iff (!rst_n)
+        north_valid[k] == stage_valid[k][7];
+    endproperty
+
+    assert property (north_matches)
+      else $error("port %0d: north_valid does not match the in-flight record", k);
+
+    property north_vc_matches;
+      @(posedge clk) disable iff (!rst_n)
+        north_valid[k] |-> (north_vc[k] == stage_vc[k][7]);
+    endproperty
+
+    assert property (north_vc_matches)
+      else $error("port %0d: north_vc does not match the in-flight record", k);
+
+    property pointer_present;
+      @(posedge clk) disable iff (!rst_n)
+        stage_valid[k][3] && !ret_fresh[k] |-> ptr_valid[slot_bank(ret_slot[k])];
+    endproperty
+
+    assert property (pointer_present)
+      else $error("port %0d: pointer register not loaded at stage 3", k);
+
+    property in_order;
+      @(posedge clk) disable iff (!rst_n)
+        arrive_current[k] |-> (arrive_chain[k] == arrive_expected[k]);
+    endproperty
+
+    assert property (in_order)
+      else $error("port %0d: current arrival out of chain order", k);
+
+    property no_write_meeting;
+      @(posedge clk) disable iff (!rst_n)
+        win[k] |-> !(alloc_valid && (write_bank == pick_bank[k]));
+    endproperty
+
+    assert property (no_write_meeting)
+      else $error("port %0d: read issued to bank %0d beside its write", k, pick_bank[k]);
+
+    property pointer_read_unbooked;
+      @(posedge clk) disable iff (!rst_n)
+        win[k] && !pick_fresh[k] |-> !booked_q[pick_bank[k]][0];
+    endproperty
+
+    assert property (pointer_read_unbooked)
+      else $error("port %0d: pointer read on a booked meta SRAM", k);
+  end
+
+  // one read per bank per cycle
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check_bank
+    logic [2:0] reads;
+    logic book_now;
+    always_comb begin
+      reads = '0;
+      book_now = alloc_valid && (write_bank == 3'(b));
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        reads = reads + 3'(win[k] && (pick_bank[k] == 3'(b)));
+        book_now = book_now || (win[k] && pick_fresh[k] && (pick_bank[k] == 3'(b)));
+      end
+    end
+
+    property single_read;
+      @(posedge clk) disable iff (!rst_n)
+        reads <= 3'd1;
+    endproperty
+
+    assert property (single_read)
+      else $error("bank %0d: two reads in one cycle", b);
+
+    if (b >= 2) begin : g_booking
+      localparam int ROW = b / 2;
+      property single_booking;
+        @(posedge clk) disable iff (!rst_n)
+          book_now |-> !(((ROW < 3) ? booked_q[b][ROW] : 1'b0));
+      endproperty
+
+      assert property (single_booking)
+        else $error("bank %0d: meta SRAM booked twice", b);
+    end
+  end
+
+  // at most one late candidate per port, and a fresh candidate reads its chain's slot
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_late
+    property single_late;
+      @(posedge clk) disable iff (!rst_n)
+        $onehot0(late_vc[k]);
+    endproperty
+
+    assert property (single_late)
+      else $error("port %0d: two late candidates", k);
+
+    property late_matches;
+      @(posedge clk) disable iff (!rst_n)
+        late_ready[k] |-> ((late_vc[k] & grant_late[k]) == '0) || (stage_valid[k][3] && !ret_fresh[k]);
+    endproperty
+
+    assert property (late_matches)
+      else $error("port %0d: late candidate without a pointer return", k);
+  end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_check_vc
+    property nonempty_matches;
+      @(posedge clk) disable iff (!rst_n)
+        nonempty_q[v] == (avail_q[v] != '0);
+    endproperty
+
+    assert property (nonempty_matches)
+      else $error("VC %0d: prepared nonempty flag differs from the count", v);
+
+    property fresh_slot_matches;
+      @(posedge clk) disable iff (!rst_n)
+        fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_q[v]);
+    endproperty
+
+    assert property (fresh_slot_matches)
+      else $error("VC %0d: fresh read slot differs from the read pointer", v);
+
+    property candidate_matches;
+      @(posedge clk) disable iff (!rst_n)
+        ready_q[v] && !fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_q[v]);
+    endproperty
+
+    assert property (candidate_matches)
+      else $error("VC %0d: candidate slot differs from the read pointer", v);
+  end
+`endif
+
+endmodule
