@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include models/model.mk
+-include tools/ci.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

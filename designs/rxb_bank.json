@@ -15,8 +15,18 @@
     "rtl/bank/rxb_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rxb_tb",
     "files": [
@@ -40,13 +50,41 @@
     ],
     "inc": [],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=slowready",
+      "+test=reset",
+      "+test=poolfull",
+      "+test=config",
+      "+test=errors",
+      "+test=drain",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
-  "spec": null,
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "spec": "doc/plan.rst",
+  "model": "tb/rxb_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxb_bank/settings.tcl", "sdc": ["constraints/rxb_bank.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxb_bank/settings.tcl",
+    "sdc": [
+      "constraints/rxb_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

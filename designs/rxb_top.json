@@ -27,14 +27,64 @@
     "rtl/top/rxb_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
-  "spec": null,
-  "model": null,
-  "macros": ["rxb_bank", "fakeram_256x128", "fakeram_256x64"],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rxb_tb",
+    "files": [
+      "tb/models/rxb_sram_fault_pkg.sv",
+      "tb/rxb_ref_pkg.sv",
+      "tb/rxb_link_model.sv",
+      "tb/rxb_consumer_model.sv",
+      "tb/rxb_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=slowready",
+      "+test=reset",
+      "+test=poolfull",
+      "+test=config",
+      "+test=errors",
+      "+test=drain",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rxb_ref_pkg.sv",
+  "macros": [
+    "rxb_bank",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxb_top/settings.tcl", "sdc": ["constraints/rxb_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxb_top/settings.tcl",
+    "sdc": [
+      "constraints/rxb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
