@@ -74,6 +74,7 @@ module rxb_core
 
   // per VC state
   logic [1:0] write_chain_q [NUM_VC];
+  slot_t write_tail_q [NUM_VC];
   logic [1:0] read_chain_q [NUM_VC];
   logic [1:0] deliver_chain_q [NUM_VC];
   logic [COUNT_BITS-1:0] avail_q [NUM_VC];
@@ -111,7 +112,6 @@ module rxb_core
   logic [NUM_VC-1:0] fresh_q;
   slot_t candidate_q [NUM_VC];
   slot_t fresh_next_q [NUM_VC];
-  logic [NUM_VC-1:0] early;
   logic [NUM_CHAINS-1:0] chain_returning;
   slot_t chain_value [NUM_CHAINS];
 
@@ -128,6 +128,7 @@ module rxb_core
   logic [1:0] ret_chain [NUM_PORTS];
   logic [NUM_PORTS-1:0] ret_epoch;
   slot_t ret_slot [NUM_PORTS];
+  logic [NUM_BANKS-1:0] ret_bank [NUM_PORTS];
   slot_t ret_next [NUM_PORTS];
   logic [NUM_PORTS-1:0] ret_fresh;
   logic [1:0] arrive_chain [NUM_PORTS];
@@ -142,16 +143,12 @@ module rxb_core
   slot_t ret_value [NUM_PORTS];
 
   // port choice
+  logic [NUM_VC-1:0] requesting;
   logic [NUM_VC-1:0] eligible [NUM_PORTS];
-  logic [NUM_VC-1:0] late_vc [NUM_PORTS];
-  logic [NUM_PORTS-1:0] late_ready;
-  logic [NUM_PORTS-1:0] late_ok;
-  logic [NUM_VC-1:0] grant_early [NUM_PORTS];
-  logic [NUM_VC-1:0] grant_late [NUM_PORTS];
   logic [NUM_VC-1:0] grant [NUM_PORTS];
-  logic [NUM_PORTS-1:0] any_early;
-  logic [NUM_PORTS-1:0] any_late;
-  logic [NUM_PORTS-1:0] late_wins;
+  logic [NUM_PORTS-1:0] any_request;
+  logic [NUM_PORTS-1:0] port_onehot_q [NUM_VC];
+  logic [NUM_BANKS-1:0] candidate_bank_q [NUM_VC];
 
   // picks and issue
   logic [NUM_PORTS-1:0] pick_valid;
@@ -163,19 +160,28 @@ module rxb_core
   logic [1:0] pick_chain [NUM_PORTS];
   logic [NUM_PORTS-1:0] pick_epoch;
   logic [2:0] pick_bank [NUM_PORTS];
+  logic [NUM_BANKS-1:0] pick_bank_onehot [NUM_PORTS];
+  logic [NUM_BANKS-1:0] write_bank_onehot;
+  logic [NUM_BANKS-1:0] booked_now;
   logic [NUM_PORTS-1:0] cancel;
   logic [NUM_PORTS-1:0] lose;
   logic [NUM_PORTS-1:0] win;
   logic [NUM_VC-1:0] issued;
 
-  // output stages
+  // output stages and their registered events
   logic [NUM_PORTS-1:0] arrive_current;
   logic [1:0] arrive_expected [NUM_PORTS];
-  logic [NUM_PORTS-1:0] take;
   logic [NUM_PORTS-1:0] drop;
-  logic [NUM_PORTS-1:0] accept;
-  slot_t accept_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0] hold;
+  logic [NUM_PORTS-1:0] take_q;
+  vc_t take_vc_q [NUM_PORTS];
+  logic [1:0] take_chain_q [NUM_PORTS];
+  slot_t take_next_q [NUM_PORTS];
+  logic [NUM_PORTS-1:0] drop_q;
+  vc_t drop_vc_q [NUM_PORTS];
+  logic [1:0] drop_chain_q [NUM_PORTS];
+  logic [NUM_BANKS-1:0] port_free_valid [NUM_PORTS];
+  index_t port_free_index [NUM_PORTS];
   logic [NUM_PORTS-1:0] skid_valid;
   vc_t skid_vc [NUM_PORTS];
   logic [NUM_VC-1:0] take_hit;
@@ -184,9 +190,9 @@ module rxb_core
   slot_t take_next [NUM_VC];
 
   // frees
-  logic [INDEX_BITS-1:0] free_index_q [NUM_PORTS];
   logic [2:0] init_count_q;
   logic init_free;
+  logic [NUM_BANKS-1:0] init_free_q;
 
   logic [NUM_VC-1:0] busy;
   logic [COUNT_BITS-1:0] held_up [NUM_VC];
@@ -238,15 +244,15 @@ module rxb_core
   // find the write chain and its tail slot
   always_comb begin
     write_chain = '0;
+    write_slot = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       alloc_hit[v] = alloc_valid && (alloc_vc == VC_BITS'(v));
       if (alloc_vc == VC_BITS'(v)) begin
         write_chain = CHAIN_BITS'(chain_of(v, write_chain_q[v]));
+        write_slot = write_tail_q[v];
       end
     end
   end
-
-  assign write_slot = tail_q[write_chain];
   assign write_bank = slot_bank(write_slot);
 
   // register the write command
@@ -289,6 +295,7 @@ module rxb_core
       .ret_chain(ret_chain[k]),
       .ret_epoch(ret_epoch[k]),
       .ret_slot(ret_slot[k]),
+      .ret_bank(ret_bank[k]),
       .ret_next(ret_next[k]),
       .ret_fresh(ret_fresh[k]),
       .ret_discard(ret_discard[k]),
@@ -302,8 +309,14 @@ module rxb_core
 
   // select the returning pointer of each port
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_return
-    assign returned[k] = ptr_next[slot_bank(ret_slot[k])];
-    assign returned_err[k] = ptr_err[slot_bank(ret_slot[k])];
+    always_comb begin
+      returned[k] = '0;
+      returned_err[k] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        returned[k] = returned[k] | (ret_bank[k][b] ? ptr_next[b] : '0);
+        returned_err[k] = returned_err[k] | (ret_bank[k][b] && ptr_err[b]);
+      end
+    end
     always_comb begin
       ret_current[k] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
@@ -315,13 +328,14 @@ module rxb_core
     assign ret_value[k] = ret_fresh[k] ? ret_next[k] : returned[k];
   end
 
-  // pointers returning to each chain this cycle
+  // Return pointers to their chains. An uncorrectable pointer word is not taken: the chain
+  // keeps waiting until a rewind, and its VC stops.
   always_comb begin
     for (int c = 0; c < NUM_CHAINS; c++) begin
       chain_returning[c] = 1'b0;
       chain_value[c] = '0;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (ret_current[k] && (stage_vc[k][3] == VC_BITS'(c / 4)) && (ret_chain[k] == 2'(c % 4))) begin
+        if (ret_current[k] && !(returned_err[k] && !ret_fresh[k]) && (stage_vc[k][3] == VC_BITS'(c / 4)) && (ret_chain[k] == 2'(c % 4))) begin
           chain_returning[c] = 1'b1;
           chain_value[c] = ret_value[k];
         end
@@ -338,6 +352,7 @@ module rxb_core
     logic fresh;
     slot_t slot;
     slot_t next;
+    logic [NUM_BANKS-1:0] bank;
   } candidate_t;
 
   function automatic candidate_t prepare(input int v, input logic [1:0] read_chain, input logic epoch, input logic single, input logic rewind);
@@ -376,9 +391,9 @@ module rxb_core
     result.fresh = 1'b0;
     result.next = '0;
     result.slot = waiting ? bypass_next : read_slot;
-    if (alloc_hit[v] && (write_chain_q[v] == read_chain) && (row_of_bank(slot_bank(write_slot)) != 2'd0) && single) begin
+    if (alloc_hit[v] && (write_chain_q[v] == read_chain) && (row_of_bank(slot_bank(write_tail_q[v])) != 2'd0) && single) begin
       result.fresh = 1'b1;
-      result.slot = write_slot;
+      result.slot = write_tail_q[v];
       result.next = spare_slot;
     end
     for (int i = 0; i < RECORD_DEPTH; i++) begin
@@ -391,6 +406,9 @@ module rxb_core
 
     result.late = !result.fresh && waiting && bypass_real;
     result.ready = (!waiting || bypass) && !result.late;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      result.bank[b] = (slot_bank(result.slot) == 3'(b));
+    end
     return result;
   endfunction
 
@@ -424,111 +442,84 @@ module rxb_core
         fresh_q[v] <= chosen.fresh;
         candidate_q[v] <= chosen.slot;
         fresh_next_q[v] <= chosen.next;
+        candidate_bank_q[v] <= chosen.bank;
       end
     end
   end
 
-  assign early = ready_q & ~pending_q & ~stopped_q & nonempty_q;
+  // Every request is a registered flag. A late candidate (pointer returning this cycle)
+  // requests like any other; the returning pointer only chooses the slot and the bank.
+  assign requesting = (ready_q | late_q) & nonempty_q & ~pending_q & ~stopped_q;
 
-  // choose a VC on each port
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
     always_comb begin
-      late_ready[k] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
-        eligible[k][v] = early[v] && (port_q[v] == 2'(k)) && !hold[k];
-        late_vc[k][v] = late_q[v] && (port_q[v] == 2'(k));
-        if (late_vc[k][v] && !pending_q[v] && !stopped_q[v] && nonempty_q[v] && !hold[k]) begin
-          late_ready[k] = 1'b1;
-        end
+        eligible[k][v] = requesting[v] && port_onehot_q[v][k];
       end
     end
 
-    // A late pick whose pointer word is uncorrectable still issues, marked for discard,
-    // because the error flag arrives too late to cancel it. The VC stops.
-    assign late_ok[k] = late_ready[k];
-
     rxb_sched u_sched (
-      .eligible(eligible[k]),
-      .late_vc(late_vc[k]),
-      .late_ready(late_ready[k]),
-      .late_ok(late_ok[k]),
+      .requests(eligible[k]),
       .turn(turn_q[k]),
-      .grant_early(grant_early[k]),
-      .grant_late(grant_late[k]),
       .grant(grant[k]),
-      .any_early(any_early[k]),
-      .any_late(any_late[k]),
-      .late_wins(late_wins[k])
+      .any(any_request[k])
     );
 
-    // Gather the pick under both grants, then let the late select choose.
+    // gather the granted candidate
     always_comb begin
-      slot_t slot_early;
-      slot_t slot_late;
-      slot_t next_early;
-      slot_t next_late;
-      logic fresh_early;
-      logic fresh_late;
-      vc_t vc_early;
-      vc_t vc_late;
-      logic [1:0] chain_early;
-      logic [1:0] chain_late;
-      logic epoch_early;
-      logic epoch_late;
-      slot_early = '0;
-      slot_late = '0;
-      next_early = '0;
-      next_late = '0;
-      fresh_early = 1'b0;
-      fresh_late = 1'b0;
-      vc_early = '0;
-      vc_late = '0;
-      chain_early = '0;
-      chain_late = '0;
-      epoch_early = 1'b0;
-      epoch_late = 1'b0;
+      slot_t slot;
+      logic [NUM_BANKS-1:0] bank_onehot;
+      logic late;
+      slot = '0;
+      bank_onehot = '0;
+      late = 1'b0;
+      pick_next[k] = '0;
+      pick_fresh[k] = 1'b0;
+      pick_vc[k] = '0;
+      pick_chain[k] = '0;
+      pick_epoch[k] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
-        if (grant_early[k][v]) begin
-          slot_early = slot_early | candidate_q[v];
-          next_early = next_early | fresh_next_q[v];
-          fresh_early = fresh_early | fresh_q[v];
-          vc_early = vc_early | VC_BITS'(v);
-          chain_early = chain_early | read_chain_q[v];
-          epoch_early = epoch_early | epoch_q[v];
-        end
-        if (grant_late[k][v]) begin
-          slot_late = slot_late | candidate_q[v];
-          next_late = next_late | fresh_next_q[v];
-          fresh_late = fresh_late | fresh_q[v];
-          vc_late = vc_late | VC_BITS'(v);
-          chain_late = chain_late | read_chain_q[v];
-          epoch_late = epoch_late | epoch_q[v];
+        if (grant[k][v]) begin
+          slot = slot | candidate_q[v];
+          bank_onehot = bank_onehot | candidate_bank_q[v];
+          late = late | late_q[v];
+          pick_next[k] = pick_next[k] | fresh_next_q[v];
+          pick_fresh[k] = pick_fresh[k] | fresh_q[v];
+          pick_vc[k] = pick_vc[k] | VC_BITS'(v);
+          pick_chain[k] = pick_chain[k] | read_chain_q[v];
+          pick_epoch[k] = pick_epoch[k] | epoch_q[v];
         end
       end
-      pick_late[k] = late_ok[k] && late_wins[k];
-      pick_valid[k] = late_ok[k] ? any_late[k] : any_early[k];
-      pick_vc[k] = late_ok[k] ? vc_late : vc_early;
-      pick_chain[k] = late_ok[k] ? chain_late : chain_early;
-      pick_epoch[k] = late_ok[k] ? epoch_late : epoch_early;
-      pick_next[k] = late_ok[k] ? next_late : next_early;
-      pick_fresh[k] = late_ok[k] ? (fresh_late && !late_wins[k]) : fresh_early;
-      if (pick_late[k]) begin
+
+      // A late pick whose pointer word is uncorrectable still issues, marked for discard,
+      // because the error flag arrives too late to cancel it. The VC stops.
+      pick_late[k] = late;
+      pick_valid[k] = any_request[k] && !hold[k];
+      if (late) begin
         pick_slot[k] = returned[k];
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          pick_bank_onehot[k][b] = (slot_bank(returned[k]) == 3'(b));
+        end
       end else begin
-        pick_slot[k] = late_ok[k] ? slot_late : slot_early;
+        pick_slot[k] = slot;
+        pick_bank_onehot[k] = bank_onehot;
       end
       pick_bank[k] = slot_bank(pick_slot[k]);
     end
   end
 
-  // Apply the bank rules after the choice. A port whose read meets the write or a booked
-  // meta SRAM issues nothing this cycle, which keeps the rules off the choice path.
+  // Apply the bank rules after the choice, as narrow cancels: a port whose read meets the
+  // write, a booked meta SRAM or a port of higher rank in the same bank issues nothing.
   always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_bank_onehot[b] = alloc_valid && (write_bank == 3'(b));
+      booked_now[b] = booked_q[b][0];
+    end
     for (int k = 0; k < NUM_PORTS; k++) begin
-      cancel[k] = (alloc_valid && (write_bank == pick_bank[k])) || (!pick_fresh[k] && booked_q[pick_bank[k]][0]);
+      cancel[k] = ((pick_bank_onehot[k] & write_bank_onehot) != '0) || (!pick_fresh[k] && ((pick_bank_onehot[k] & booked_now) != '0));
       lose[k] = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if ((other != k) && (port_rank(2'(other), priority_q) < port_rank(2'(k), priority_q)) && pick_valid[other] && (pick_bank[other] == pick_bank[k])) begin
+        if ((other != k) && (port_rank(2'(other), priority_q) < port_rank(2'(k), priority_q)) && pick_valid[other] && ((pick_bank_onehot[other] & pick_bank_onehot[k]) != '0)) begin
           lose[k] = 1'b1;
         end
       end
@@ -557,7 +548,7 @@ module rxb_core
         rd_cmd_fresh[b] <= 1'b0;
         pr_valid[b] <= 1'b0;
         for (int k = 0; k < NUM_PORTS; k++) begin
-          if (win[k] && (pick_bank[k] == 3'(b))) begin
+          if (win[k] && pick_bank_onehot[k][b]) begin
             rd_cmd_valid[b] <= 1'b1;
             rd_cmd_fresh[b] <= pick_fresh[k];
             pr_valid[b] <= !pick_fresh[k];
@@ -570,7 +561,7 @@ module rxb_core
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (win[k] && (pick_bank[k] == 3'(b))) begin
+        if (win[k] && pick_bank_onehot[k][b]) begin
           rd_cmd_index[b] <= pick_slot[k][INDEX_BITS-1:0];
           rd_cmd_bus[b] <= 2'(k);
         end
@@ -580,6 +571,18 @@ module rxb_core
 
   assign pr_index = rd_cmd_index;
 
+  // Compare arrivals with the epoch as the port sees it: a drop registered here but not yet
+  // applied to the tables has already flipped it, so older reads arriving next are discarded.
+  logic [NUM_VC-1:0] arrive_epoch_view [NUM_PORTS];
+
+  always_comb begin
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        arrive_epoch_view[k][v] = epoch_q[v] ^ (drop_q[k] && (drop_vc_q[k] == VC_BITS'(v)));
+      end
+    end
+  end
+
   // output stage of each port
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_output
     always_comb begin
@@ -587,8 +590,8 @@ module rxb_core
       arrive_expected[k] = '0;
       for (int v = 0; v < NUM_VC; v++) begin
         if (stage_vc[k][7] == VC_BITS'(v)) begin
-          arrive_current[k] = stage_valid[k][7] && !arrive_discard[k] && (arrive_epoch[k] == epoch_q[v]);
-          arrive_expected[k] = deliver_chain_q[v];
+          arrive_current[k] = stage_valid[k][7] && !arrive_discard[k] && (arrive_epoch[k] == arrive_epoch_view[k][v]);
+          arrive_expected[k] = deliver_chain_q[v] + 2'(take_q[k] && (take_vc_q[k] == VC_BITS'(v)));
         end
       end
     end
@@ -599,7 +602,9 @@ module rxb_core
       .window,
       .arrive_valid(arrive_current[k]),
       .arrive_vc(stage_vc[k][7]),
+      .arrive_chain(arrive_chain[k]),
       .arrive_slot(arrive_slot[k]),
+      .arrive_next(arrive_next[k]),
       .north_data(north_data[k]),
       .north_type(north_type[k]),
       .north_err(north_err[k]),
@@ -609,17 +614,25 @@ module rxb_core
       .consk_vc(consk_vc[k]),
       .consk_type(consk_type[k]),
       .consk_err(consk_err[k]),
-      .take(take[k]),
       .drop(drop[k]),
-      .accept(accept[k]),
-      .accept_slot(accept_slot[k]),
       .hold(hold[k]),
       .skid_valid(skid_valid[k]),
-      .skid_vc(skid_vc[k])
+      .skid_vc(skid_vc[k]),
+      .take_q(take_q[k]),
+      .take_vc_q(take_vc_q[k]),
+      .take_chain_q(take_chain_q[k]),
+      .take_next_q(take_next_q[k]),
+      .drop_q(drop_q[k]),
+      .drop_vc_q(drop_vc_q[k]),
+      .drop_chain_q(drop_chain_q[k]),
+      .accept_q(accept_valid[k]),
+      .accept_vc_q(accept_vc[k]),
+      .free_valid_q(port_free_valid[k]),
+      .free_index_q(port_free_index[k])
     );
   end
 
-  // takes and drops by VC
+  // takes and drops by VC, one cycle after the output stage decided them
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       take_hit[v] = 1'b0;
@@ -627,13 +640,13 @@ module rxb_core
       take_chain[v] = '0;
       take_next[v] = '0;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (stage_vc[k][7] == VC_BITS'(v)) begin
-          take_hit[v] = take_hit[v] || take[k];
-          drop_hit[v] = drop_hit[v] || drop[k];
-          if (take[k]) begin
-            take_chain[v] = arrive_chain[k];
-            take_next[v] = arrive_next[k];
-          end
+        if (drop_q[k] && (drop_vc_q[k] == VC_BITS'(v))) begin
+          drop_hit[v] = 1'b1;
+        end
+        if (take_q[k] && (take_vc_q[k] == VC_BITS'(v))) begin
+          take_hit[v] = 1'b1;
+          take_chain[v] = take_chain_q[k];
+          take_next[v] = take_next_q[k];
         end
       end
     end
@@ -689,6 +702,8 @@ module rxb_core
         end
         busy[v] = busy[v] || (consk_valid[k] && (consk_vc[k] == VC_BITS'(v)));
         busy[v] = busy[v] || (skid_valid[k] && (skid_vc[k] == VC_BITS'(v)));
+        busy[v] = busy[v] || (take_q[k] && (take_vc_q[k] == VC_BITS'(v)));
+        busy[v] = busy[v] || (drop_q[k] && (drop_vc_q[k] == VC_BITS'(v)));
       end
     end
   end
@@ -715,11 +730,13 @@ module rxb_core
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
         write_chain_q[v] <= '0;
+        write_tail_q[v] <= initial_tail(chain_of(v, 2'd0));
         read_chain_q[v] <= '0;
         deliver_chain_q[v] <= '0;
         avail_q[v] <= '0;
         held_q[v] <= '0;
         port_q[v] <= 2'(v % NUM_PORTS);
+        port_onehot_q[v] <= NUM_PORTS'(1 << (v % NUM_PORTS));
         pending_port_q[v] <= '0;
       end
       epoch_q <= '0;
@@ -728,6 +745,9 @@ module rxb_core
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
         write_chain_q[v] <= write_chain_q[v] + 2'(alloc_hit[v]);
+        if (alloc_hit[v]) begin
+          write_tail_q[v] <= tail_q[chain_of(v, write_chain_q[v] + 2'd1)];
+        end
         deliver_chain_q[v] <= deliver_chain_q[v] + 2'(take_hit[v]);
         if (alloc_hit[v] && !take_hit[v]) begin
           held_q[v] <= held_up[v];
@@ -762,6 +782,9 @@ module rxb_core
           pending_port_q[v] <= port_wr_value;
         end else if (pending_q[v] && !busy[v]) begin
           port_q[v] <= pending_port_q[v];
+          for (int k = 0; k < NUM_PORTS; k++) begin
+            port_onehot_q[v][k] <= (pending_port_q[v] == 2'(k));
+          end
           pending_q[v] <= 1'b0;
         end
       end
@@ -821,13 +844,13 @@ module rxb_core
     end else begin
       priority_q <= priority_q + 2'd1;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (drop[k]) begin
+        if (drop_q[k]) begin
           for (int v = 0; v < NUM_VC; v++) begin
-            turn_q[k][v] <= (VC_BITS'(v) >= stage_vc[k][7]);
+            turn_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
           end
         end else if (win[k]) begin
           for (int v = 0; v < NUM_VC; v++) begin
-            turn_q[k][v] <= (VC_BITS'(v) > pick_vc[k]);
+            turn_q[k][v] <= (grant[k] & ((NUM_VC)'(1 << v) - 1'b1)) != '0;
           end
         end
       end
@@ -845,42 +868,32 @@ module rxb_core
 
   assign init_free = (init_count_q == 3'd4) && (SURPLUS_FIRST <= SURPLUS_LAST);
 
-  // register frees and accepts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fs_free_valid <= '0;
-      accept_valid <= '0;
+      init_free_q <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        for (int k = 0; k < NUM_PORTS; k++) begin
-          fs_free_valid[b][k] <= accept[k] && (slot_bank(accept_slot[k]) == 3'(b));
-        end
+        init_free_q[b] <= 1'b0;
         for (int c = SURPLUS_FIRST; c <= SURPLUS_LAST; c++) begin
           if (init_free && (c % NUM_BANKS == b)) begin
-            fs_free_valid[b][0] <= 1'b1;
+            init_free_q[b] <= 1'b1;
           end
         end
       end
-      accept_valid <= accept;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NUM_PORTS; k++) begin
-      if (accept[k]) begin
-        free_index_q[k] <= accept_slot[k][INDEX_BITS-1:0];
-        accept_vc[k] <= consk_vc[k];
-      end
-    end
-    if (init_free) begin
-      free_index_q[0] <= INDEX_BITS'(TAILS_PER_BANK - 1);
-    end
-  end
-
+  // Drive the frees from the output stage registers. The surplus tails go out on lane 0
+  // inside the reset window, where no consumer accept can meet them.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < NUM_PORTS; k++) begin
-        fs_free_index[b][INDEX_BITS*k +: INDEX_BITS] = free_index_q[k];
+        fs_free_valid[b][k] = port_free_valid[k][b];
+        fs_free_index[b][INDEX_BITS*k +: INDEX_BITS] = port_free_index[k];
+      end
+      fs_free_valid[b][0] = port_free_valid[0][b] || init_free_q[b];
+      if (init_free_q != '0) begin
+        fs_free_index[b][INDEX_BITS-1:0] = INDEX_BITS'(TAILS_PER_BANK - 1);
       end
     end
   end
@@ -959,6 +972,17 @@ module rxb_core
       else $error("port %0d: pointer read on a booked meta SRAM", k);
   end
 
+  // a registered drop names the oldest chain not taken
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_drop
+    property drop_chain_matches;
+      @(posedge clk) disable iff (!rst_n)
+        drop_q[k] |-> (drop_chain_q[k] == deliver_chain_q[int'(drop_vc_q[k])]);
+    endproperty
+
+    assert property (drop_chain_matches)
+      else $error("port %0d: dropped flit is not the oldest one not taken", k);
+  end
+
   // one read per bank per cycle
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check_bank
     logic [2:0] reads;
@@ -992,25 +1016,6 @@ module rxb_core
     end
   end
 
-  // at most one late candidate per port, and a fresh candidate reads its chain's slot
-  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_late
-    property single_late;
-      @(posedge clk) disable iff (!rst_n)
-        $onehot0(late_vc[k]);
-    endproperty
-
-    assert property (single_late)
-      else $error("port %0d: two late candidates", k);
-
-    property late_matches;
-      @(posedge clk) disable iff (!rst_n)
-        late_ready[k] |-> ((late_vc[k] & grant_late[k]) == '0) || (stage_valid[k][3] && !ret_fresh[k]);
-    endproperty
-
-    assert property (late_matches)
-      else $error("port %0d: late candidate without a pointer return", k);
-  end
-
   for (genvar v = 0; v < NUM_VC; v++) begin : g_check_vc
     property nonempty_matches;
       @(posedge clk) disable iff (!rst_n)
@@ -1027,6 +1032,30 @@ module rxb_core
 
     assert property (fresh_slot_matches)
       else $error("VC %0d: fresh read slot differs from the read pointer", v);
+
+    property take_or_rewind;
+      @(posedge clk) disable iff (!rst_n)
+        !(take_hit[v] && drop_hit[v]);
+    endproperty
+
+    assert property (take_or_rewind)
+      else $error("VC %0d: take and rewind in one cycle", v);
+
+    property write_tail_matches;
+      @(posedge clk) disable iff (!rst_n)
+        write_tail_q[v] == tail_q[chain_of(v, write_chain_q[v])];
+    endproperty
+
+    assert property (write_tail_matches)
+      else $error("VC %0d: write tail copy differs from the chain table", v);
+
+    property stopped_silent;
+      @(posedge clk) disable iff (!rst_n)
+        stopped_q[v] |-> !issued[v];
+    endproperty
+
+    assert property (stopped_silent)
+      else $error("VC %0d: read issued after the VC stopped", v);
 
     property candidate_matches;
       @(posedge clk) disable iff (!rst_n)

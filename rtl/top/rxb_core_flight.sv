@@ -28,6 +28,7 @@ module rxb_core_flight
   output logic [1:0] ret_chain,
   output logic ret_epoch,
   output slot_t ret_slot,
+  output logic [NUM_BANKS-1:0] ret_bank,
   output slot_t ret_next,
   output logic ret_fresh,
   output logic ret_discard,
@@ -45,6 +46,7 @@ module rxb_core_flight
   slot_t next_q [8];
   logic [3:0] fresh_q;
   logic [7:0] discard_q;
+  logic [NUM_BANKS-1:0] ret_bank_q;
 
   // valid bits
   always_ff @(posedge clk) begin
@@ -94,6 +96,15 @@ module rxb_core_flight
     end
   end
 
+  // Decode the bank of the stage 3 slot a cycle early; it selects the returning pointer.
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        ret_bank_q[b] <= (slot_bank(slot_q[2]) == 3'(b));
+      end
+    end
+  end
+
   // pointer return of the next cycle
   assign next_ret_chain = chain_q[2];
   assign next_ret_epoch = epoch_q[2];
@@ -105,6 +116,7 @@ module rxb_core_flight
   assign ret_chain = chain_q[3];
   assign ret_epoch = epoch_q[3];
   assign ret_slot = slot_q[3];
+  assign ret_bank = ret_bank_q;
   assign ret_next = next_q[3];
   assign ret_fresh = fresh_q[3];
   assign ret_discard = discard_q[3];

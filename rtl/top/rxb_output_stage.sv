@@ -8,7 +8,9 @@ module rxb_output_stage
 
   input  logic arrive_valid,
   input  vc_t arrive_vc,
+  input  logic [1:0] arrive_chain,
   input  slot_t arrive_slot,
+  input  slot_t arrive_next,
   input  logic [FLIT_BITS-1:0] north_data,
   input  logic [TYPE_BITS-1:0] north_type,
   input  logic [1:0] north_err,
@@ -20,13 +22,22 @@ module rxb_output_stage
   output logic [TYPE_BITS-1:0] consk_type,
   output logic [1:0] consk_err,
 
-  output logic take,
   output logic drop,
-  output logic accept,
-  output slot_t accept_slot,
   output logic hold,
   output logic skid_valid,
-  output vc_t skid_vc
+  output vc_t skid_vc,
+
+  output logic take_q,
+  output vc_t take_vc_q,
+  output logic [1:0] take_chain_q,
+  output slot_t take_next_q,
+  output logic drop_q,
+  output vc_t drop_vc_q,
+  output logic [1:0] drop_chain_q,
+  output logic accept_q,
+  output vc_t accept_vc_q,
+  output logic [NUM_BANKS-1:0] free_valid_q,
+  output index_t free_index_q
 );
 
   logic [FLIT_BITS-1:0] skid_data;
@@ -36,6 +47,8 @@ module rxb_output_stage
   slot_t output_slot;
   logic output_load;
   logic skid_load;
+  logic accept;
+  logic take;
 
   // handshake
   assign accept = consk_valid && consk_ready && !window;
@@ -75,7 +88,7 @@ module rxb_output_stage
         output_slot <= skid_slot;
       end else begin
         consk_data <= north_data;
-        consk_vc <= arrive_vc;
+        consk_vc <= arrive_valid ? arrive_vc : '0;
         consk_type <= north_type;
         consk_err <= north_err;
         output_slot <= arrive_slot;
@@ -94,6 +107,38 @@ module rxb_output_stage
     end
   end
 
-  assign accept_slot = output_slot;
+  // Register take, drop and accept here, beside the consumer port, because the ready input
+  // leaves too little of the cycle to reach the chain tables. The tables apply them a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+      drop_q <= 1'b0;
+      accept_q <= 1'b0;
+      free_valid_q <= '0;
+    end else begin
+      take_q <= take;
+      drop_q <= drop;
+      accept_q <= accept;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        free_valid_q[b] <= accept && (slot_bank(output_slot) == 3'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      take_vc_q <= arrive_vc;
+      take_chain_q <= arrive_chain;
+      take_next_q <= arrive_next;
+    end
+    if (drop) begin
+      drop_vc_q <= arrive_vc;
+      drop_chain_q <= arrive_chain;
+    end
+    if (accept) begin
+      accept_vc_q <= consk_vc;
+      free_index_q <= output_slot[INDEX_BITS-1:0];
+    end
+  end
 
 endmodule

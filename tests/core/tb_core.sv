@@ -128,6 +128,11 @@ module tb_core;
   int booking_cancels;
   int row3_cancels;
   int fresh_reads;
+  int rewind_take_before;
+  int rewind_take_other;
+  int rewind_return;
+  int rewind_issue;
+  int rewind_alloc;
 
   function automatic int row_of(input int bank);
     return bank / 2;
@@ -196,6 +201,11 @@ module tb_core;
     booking_cancels = 0;
     row3_cancels = 0;
     fresh_reads = 0;
+    rewind_take_before = 0;
+    rewind_take_other = 0;
+    rewind_return = 0;
+    rewind_issue = 0;
+    rewind_alloc = 0;
     latency_max = 0;
     latency_min = 1000;
     for (int v = 0; v < NUM_VC; v++) begin
@@ -275,7 +285,28 @@ module tb_core;
       now = edge_now;
 
       // coverage probes
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (dut.drop_hit[v]) begin
+          for (int k = 0; k < NUM_PORTS; k++) begin
+            if (dut.take_q[k] && dut.take_vc_q[k] != v) begin
+              rewind_take_other++;
+            end
+            if (dut.stage_valid[k][3] && dut.stage_vc[k][3] == v && dut.ret_current[k]) begin
+              rewind_return++;
+            end
+          end
+          if (dut.issued[v]) begin
+            rewind_issue++;
+          end
+          if (dut.alloc_hit[v]) begin
+            rewind_alloc++;
+          end
+        end
+      end
       for (int k = 0; k < NUM_PORTS; k++) begin
+        if (dut.drop[k] && dut.take_q[k] && dut.take_vc_q[k] == dut.stage_vc[k][7]) begin
+          rewind_take_before++;
+        end
         if (dut.drop[k]) begin
           drops++;
         end
@@ -784,6 +815,29 @@ module tb_core;
       if (length > 1 && drops == 0) begin
         fail("no drop and rewind seen");
       end
+    end
+
+    // Rewinds applied a cycle after the drop, against a take registered just before, a take of
+    // another VC, a pointer return and an allocation of the same VC in that cycle. An issue of
+    // the VC cannot meet its rewind, because the stall that drops holds the port a cycle.
+    start("rewind_races", 0);
+    set_ready(2);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      ready_percent[k] = 55;
+    end
+    port_write(2, 1);
+    alloc_mode = 2;
+    alloc_percent = 70;
+    alloc_first_vc = 1;
+    alloc_vc_count = 1;
+    cycles(3000);
+    alloc_vc_count = 4;
+    cycles(3000);
+    finish("rewind_races");
+    $display("  rewinds with: take just before %0d, take of another VC %0d, pointer return %0d, issue %0d, allocation %0d",
+             rewind_take_before, rewind_take_other, rewind_return, rewind_issue, rewind_alloc);
+    if (rewind_take_before == 0 || rewind_take_other == 0 || rewind_return == 0 || rewind_alloc == 0 || rewind_issue != 0) begin
+      fail("rewind races not all met");
     end
 
     // random traffic and back-pressure on backlogged VCs
