@@ -1,6 +1,8 @@
 # Chatham-RXB top constraints
 
-set mode func
+# Modes func and shift are sign-off's. The layout flow sets no mode and gets the functional clock with
+# scan_en left free, so that the chains' hold is repaired along with the functional paths.
+set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
@@ -22,7 +24,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "shift"} {
     # Hold scan_en high because shift mode times only the chains, with every clock gate open
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "func"} {
     # Hold scan_en low because functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -68,16 +70,17 @@ set_input_delay {*}$outside -max 495 $ready
 set_output_delay {*}$outside -min 0 $consumer
 set_output_delay {*}$outside -max 470 $consumer
 
-# Scan ports carry data in shift mode only, and are held to the cycle otherwise
+# Scan ports shift in shift mode. In the other modes scan_out still follows the end of its chain, so
+# both keep a short budget of their own.
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -min 0 $scan_inputs
-    set_input_delay {*}$outside -max 4000 $scan_inputs
-    set_output_delay {*}$outside -min 0 $scan_outputs
-    set_output_delay {*}$outside -max 4000 $scan_outputs
+    set scan_budget 4000
 } else {
-    set_input_delay {*}$outside 0 $scan_inputs
-    set_output_delay {*}$outside 0 $scan_outputs
+    set scan_budget 100
 }
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
 
 # Asynchronous reset
 # rst_n reaches only the reset synchronizer, whose first stage resolves it. The bound keeps its wire

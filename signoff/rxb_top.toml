@@ -52,6 +52,19 @@ modes = ["shift"]
 output_ns = [0.0, 0.375]
 load_ff = 4.0
 
+# scan ports in functional mode, where scan_en is held low and scan_out follows the end of its chain
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 4.0
+
 # hardened partition, placed eight times
 [[macro]]
 name = "rxb_bank"

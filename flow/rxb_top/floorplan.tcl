@@ -77,6 +77,69 @@ dict for {index inst} $banks {
   puts "floorplan: [$inst getName] row $row at ([um $x], [um $y]) $orientation"
 }
 
+# Put the partitions' pins on the routing tracks
+# Each partition moves by less than the common pitch of its pin layers, away from the die edge, to
+# where the most pins sit on the top's tracks. Pins of one partition on M3 and M5 cannot all be on
+# track in a mirrored copy, so the pins left off track are counted, and the router will refuse them.
+set tech [ord::get_db_tech]
+proc track_residues {inst axis} {
+  set residues {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set shapes [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+    set layer [[lindex $shapes 0] getTechLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne $axis} continue
+    set grid [$::block findTrackGrid $layer]
+    set lines [expr {$axis eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+    set pitch [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set box [$iterm getBBox]
+    set centre [expr {$axis eq "VERTICAL" ? [$box xCenter] : [$box yCenter]}]
+    dict incr residues [list $pitch [expr {($centre - [lindex $lines 0]) % $pitch}]]
+  }
+  return $residues
+}
+proc best_shift {residues direction} {
+  set span 1
+  dict for {key count} $residues {
+    set pitch [lindex $key 0]
+    set span [expr {$span * $pitch / [gcd $span $pitch]}]
+  }
+  set best {0 -1 0}
+  for {set step 0} {$step < $span} {incr step} {
+    set shift [expr {$direction * $step}]
+    set on 0
+    set total 0
+    dict for {key count} $residues {
+      lassign $key pitch residue
+      incr total $count
+      if {($residue + $shift) % $pitch == 0} {
+        incr on $count
+      }
+    }
+    if {$on > [lindex $best 1]} {
+      set best [list $shift $on $total]
+    }
+  }
+  return $best
+}
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+dict for {index inst} $banks {
+  set direction [expr {$index % 2 == 0 ? 1 : -1}]
+  lassign [best_shift [track_residues $inst VERTICAL] $direction] dx x_on x_total
+  lassign [best_shift [track_residues $inst HORIZONTAL] 1] dy y_on y_total
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+  set off [expr {$x_total + $y_total - $x_on - $y_on}]
+  puts "floorplan: [$inst getName] moved by ([um $dx], [um $dy]) um onto the tracks, $off pins off track"
+}
+
 # Check that the read buses line up between rows
 set worst 0
 set checked 0

@@ -1,7 +1,7 @@
 # Top pins
 
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 2_1_floorplan
+open_stage 2_2_scan_swap
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,7 +1,7 @@
 # Top placement repair and legalization
 
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 3_1_gplace
+open_stage 3_2_scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5

@@ -82,6 +82,12 @@ set bump_pitch 50.4
 # Placement
 set place_density 0.60
 
+# Scan
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 16
+set bank_scan_chains 4
+set scan_chain_limit 4000
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
@@ -120,6 +126,53 @@ proc read_stage_views {} {
   } else {
     puts "note: no partition timing view [bank_lib $::corner]; paths through the partitions are not timed"
   }
+}
+
+# Read the partition's internal clock latency
+# The min and max clock tree path tables on the clk pin of the partition's view give the latency
+# behind the pin against the pin's slew. Their mean stands for the partition's registers.
+proc bank_tree_latency {slew} {
+  if {![info exists ::bank_tree_tables]} {
+    set channel [open [bank_lib $::corner]]
+    set liberty [read $channel]
+    close $channel
+    set pin [string first {pin("clk")} $liberty]
+    set ::bank_tree_tables {}
+    foreach kind {min max} {
+      set arc [string first "timing_type : ${kind}_clock_tree_path" $liberty $pin]
+      set text [string range $liberty $arc [expr {$arc + 2000}]]
+      if {$pin < 0 || $arc < 0 || ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "no $kind clock tree path on clk in [bank_lib $::corner]"
+      }
+      set start [string first "lu_table_template($template)" $liberty]
+      set text [string range $liberty $start [expr {$start + 500}]]
+      if {$start < 0 || ![regexp {index_1\("([^"]+)"\)} $text -> index]} {
+        error "no index for $template in [bank_lib $::corner]"
+      }
+      lappend ::bank_tree_tables [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+    }
+  }
+  set sum 0.0
+  foreach table $::bank_tree_tables {
+    lassign $table index values
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    set sum [expr {$sum + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  return [expr {$sum / [llength $::bank_tree_tables]}]
+}
+
+# List the clock pins of the top's own registers, partitions left out
+proc top_register_clocks {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] ne $::bank_master} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Save a stage as database and DEF
