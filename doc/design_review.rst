@@ -5,6 +5,7 @@ The plan was checked against the requirements before any design work, by working
 Each row below is a fault that a case showed, with its fix and the test or run that covers it.
 You find each run described in Chatham-RXB Specification, section Verification.
 A second check worked four further cases through the plan, and they follow in their own table.
+Three faults were found later by runs of the built design, and the last table gives them.
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -58,8 +59,8 @@ A second check worked four further cases through the plan, and they follow in th
    * - DR-9
      - The partition units summed to 20,000 cells, and the output stages alone need about 8,300.
      - minor
-     - Hold and repair buffers are itemized, the output stages are 8,500 cells, and the first synthesis counts decide NUM_VC.
-     - first synthesis cell count (15,532 a partition, 48,821 for the top at 8 VCs)
+     - Hold and repair buffers are itemized, the output stages are 8,500 cells, and a trial synthesis decides NUM_VC.
+     - trial synthesis (15,532 cells a partition, 44,437 for the top at 6 VCs, run record NUM_VC trial synthesis)
    * - DR-10
      - About 2,100 bus bits cross the spine at the north end and needed 80% of the tracks over row 3 and the north end.
      - minor
@@ -135,3 +136,28 @@ A second check worked four further cases through the plan, and they follow in th
      - serious
      - The port withholds one issue for each cycle in which its output flit is not taken.
      - slowready (one port sustained, ready low one cycle in 20)
+
+.. list-table:: Faults found in the built design
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - ``consk_ready`` leaves 418 ps of the cycle after its input delay, and it drove the take, drop and rewind updates of the chain tables at the spine centre, 250 to 370 um south of the port, in the same cycle. After placement of the top the path from ``cons*_ready`` failed by 353 ps at the slow corner.
+     - serious
+     - The output stage registers take, drop and accept beside the port, and the chain tables, the round robin, the free maps and the credit manager apply them one cycle later. An arrival is compared with its VC's epoch flipped by the port's own registered drop, so an old arrival in the cycle after a drop is still discarded, and a pending port change also waits for registered takes and drops.
+     - top timing after placement, backpressure (DR-1 and DR-2 counterexamples, random ready), core unit testbench case ``rewind_races``, core assertions that a registered drop names the oldest chain not taken and that a take and a rewind of one VC never meet
+   * - B-2
+     - A pointer of a backlogged VC returns with an uncorrectable meta word. The corrupt next pointer was written into the chain's read pointer, and a fresh read of the chain's newest flit then disagreed with it, which the core's assertion on fresh reads reported in the errors run.
+     - minor
+     - The read pointer keeps its old value and the chain waits until a rewind, and the VC stops as before. The read picked with the corrupt pointer in that cycle still issues, marked for discard.
+     - errors (double pointer error on a backlogged VC), core assertions that a fresh read matches its read pointer and that a stopped VC issues nothing
+   * - B-3
+     - After reset the output register loaded the VC of the in-flight record in every cycle without a flit. That record is unknown until traffic, so ``consk_vc`` stayed unknown while ``consk_valid`` was low, as the four-state run showed.
+     - minor
+     - The output register loads VC 0 when no flit arrives, so ``consk_vc`` is 0 while ``consk_valid`` is low.
+     - fourstate (every control output known from the fourth edge of reset)

@@ -6,7 +6,7 @@ The link layer hands it flits on a valid-only interface and gets credits back in
 Four consumer ports on the north edge take the flits on valid/ready interfaces.
 Configuration travels in-band as flits on VC 0.
 Edge n is the rising edge of ``clk`` that starts cycle n, and every port is sampled and driven at rising edges.
-NUM_VC is 8 unless you build the design with another value from 6 to 12, and U = 2,048 - 4 x NUM_VC.
+NUM_VC is 6 unless you build the design with another value from 6 to 12, and U = 2,048 - 4 x NUM_VC (2,024 at 6 VCs).
 
 Top ports
 ---------
@@ -74,6 +74,13 @@ A flit is transferred on port k at an edge where ``consk_valid`` and ``consk_rea
 Once ``consk_valid`` is high it stays high, with every ``consk_*`` output unchanged, until the flit is transferred or a reset begins.
 The consumer may hold ``consk_ready`` high.
 No output depends combinationally on ``consk_ready``.
+While ``consk_valid`` is low, ``consk_vc`` is 0 and the other ``consk_*`` outputs carry no flit.
+
+``consk_ready`` goes only to registers in the port's output stage.
+In each cycle the stage decides whether the flit in its output register is transferred and whether an arriving flit is taken or dropped, and it registers these events at the end of the cycle.
+The chain tables, the port's round robin, the free maps and the credit manager act on them one cycle later.
+A flit transferred at edge n+1 has its slot freed at that edge (``fs_free_*``), and the slot is back in its bank's map at edge n+3 (``fs_freed``).
+A dropped arrival is read again after its VC is rewound, so the consumer never sees the drop.
 
 Each VC is delivered on the port that its PORT register names, exactly once and in the order in which its flits were accepted.
 Flits of different VCs on one port interleave, and their relative order is free.
@@ -104,11 +111,12 @@ Status   Meaning
 =======  ==================================================
 0        done
 1        unknown address or opcode, nothing changed, value 0
-2        value rejected, nothing changed
+2        value rejected, nothing changed, value is the register's current value
 =======  ==================================================
 
 Opcode 0x01 reads and 0x02 writes.
 A write to a read-only register (ID, STOPPED, VCSTATUS) returns status 1.
+A write that is done returns the register's new value, so a PORT or RESERVE write returns the new target even while it is pending, and a read returns the target as well.
 A write value wider than its field (RESERVE or BORROW above 2047, INJECT or PORT above 3) returns status 2.
 Writing a counter clears it whatever the value, so the response carries 0.
 An address of a VC register whose VC is at or above NUM_VC is unknown, and so is every address that the table does not list.
@@ -116,7 +124,7 @@ An address of a VC register whose VC is at or above NUM_VC is unknown, and so is
 ==============  ================  ======  ================  =============================================================
 Address         Register          Access  Reset             Contents
 ==============  ================  ======  ================  =============================================================
-0x00            ID                RO                        {16'h5258, 8'h01, NUM_VC[7:0]}
+0x00            ID                RO                        {16'h5258, 8'h01, NUM_VC[7:0]}, 0x52580106 at 6 VCs
 0x01            STOPPED           RO      0                 [NUM_VC-1:0] sticky, VC stopped by an uncorrectable pointer
 0x02            INJECT            RW      0                 [1:0] error injected into the next data flit, then cleared
 0x03            CORRECTED         RW      0                 [15:0] corrected errors, saturating, any write clears
@@ -126,10 +134,11 @@ Address         Register          Access  Reset             Contents
 0x20 + v        BORROW[v]         RW      2047              [10:0] slots that VC v may borrow from the shared region
 0x30 + v        PORT[v]           RW      v % 4             [1:0] consumer port of VC v, target value
 0x40 + v        VCSTATUS[v]       RO                        [15] port change pending, [14] reservation increase pending,
-                                                            [10:0] occupancy (flits accepted and not yet transferred)
+                                                            [13:11] 0, [10:0] occupancy (flits accepted and not yet
+                                                            transferred)
 ==============  ================  ======  ================  =============================================================
 
-A RESERVE write is rejected (status 2) when the sum of the reservations with the new value would exceed U - 64 x NUM_VC, or when it sets VC 0 below 4.
+A RESERVE write is rejected (status 2) when the sum of the reservation targets with the new value would exceed U - 64 x NUM_VC (1,640 at 6 VCs), or when it sets VC 0 below 4.
 A decrease takes effect at once, and credit already sent above it counts as borrowed.
 An increase is answered at once with status 0 and stays pending, shown in VCSTATUS, until freed slots cover it, and no VC borrows while one is pending.
 A PORT write that names a new port stays pending while any flit of the VC is issued and not yet transferred, and nothing more of the VC is read until it applies.
@@ -144,13 +153,17 @@ INJECT applies to the first flit on a VC other than 0 that is accepted after the
    00      none
    01      bit 0 of data word 0 flipped (single error)
    10      bits 0 and 1 of data word 0 flipped (double error)
-   11      the meta bit of next pointer bit 0 flipped (single pointer error)
+   11      the meta bit of next pointer bit 0 flipped (single pointer error), the pointer is
+           corrected and the flit is delivered with ``consk_err`` 01
    ======  ================================================================
 
-CORRECTED and UNCORRECTABLE count each data read that finds an error, so a flit that is read again after a rewind can be counted more than once.
+CORRECTED and UNCORRECTABLE count each data read that finds an error, discarded reads included, so a flit that is read again after a rewind can be counted more than once.
+An exact count of flits with errors is therefore possible only while no port drops a flit.
 An uncorrectable next pointer sets the VC's STOPPED bit.
+The flit whose pointer failed is delivered with ``consk_err`` 10, because its check bits are lost with the meta word.
 The VC then gets no more credits and issues no more reads, and flits that arrive on its remaining credits are stored and never delivered.
-Its flits already issued are delivered, which can include up to three flits after the one whose pointer failed, and none after them.
+Reads of the VC issued before the failure still complete, so up to three flits after the one whose pointer failed can be delivered, and none after them.
+The read picked with the failed pointer is discarded, and a flit that the output stage drops after the failure is not read again.
 Only a reset clears a stopped VC.
 
 Partition ports
@@ -268,11 +281,19 @@ one slot                   two frees                                     cannot 
 one chain                  allocation and a read of the flit just        the read is fresh and takes its next pointer from the recent-write
                            written                                       record
 one VC                     allocation in the cycle of a rewind           the new flit counts as not yet issued in the new epoch
-one VC                     rewind and a pointer return or an issue in    the rewind wins, a read issued in that cycle carries the old epoch
-                           the same cycle                                and is discarded
-one VC                     arrival of a read from before a rewind        discarded before the output stage tests for room, never delivered
-output stage               arrival when O and S are full and the         the arrival is dropped, its VC rewound and given the port's round
-                           consumer does not take O                      robin
+one VC                     rewind and a pointer return of the VC, in     the rewind wins, reads issued in the cycle of the drop and the next
+                           the cycle after the drop                      carry the old epoch and are discarded, their pointer returns are
+                                                                         ignored
+one VC                     rewind and an issue of the VC                 cannot meet, the stall that caused the drop withholds the port's
+                                                                         issue in the cycle after it
+one VC                     take and rewind                               cannot meet, no arrival of the VC is taken in the cycle after its
+                                                                         drop
+one VC                     arrival of a read from before a rewind, also  discarded before the output stage tests for room, never delivered
+                           in the cycle after the drop
+one chain                  pointer return with an uncorrectable meta     the read pointer keeps its value and the chain waits, the VC stops,
+                           word                                          the read picked with that pointer issues and is discarded
+output stage               arrival when O and S are full and the         the arrival is dropped, its VC is rewound in the next cycle and
+                           consumer does not take O                      gets the port's round robin from the cycle after
 output stage               arrival and transfer in the same cycle        the arrival is taken
 free map                   free and offer in one bank, same cycle        the freed index may be offered from the next cycle, and the order
                                                                          of offers is free
@@ -283,8 +304,9 @@ credit manager             arrival, transfer and grant of one VC, same   all app
                            cycle
 credit manager             pending reservation increase and borrowing    the increase has first claim on freed slots, no VC borrows meanwhile
 credit manager             two pending increases                         they complete in either order
-configuration              register write and traffic of the VC          applies to flits accepted after the request, PORT after the drain,
-                                                                         a RESERVE increase when slots allow
+configuration              register write and traffic of the VC          applies to flits accepted after the request, PORT once no read,
+                                                                         output register, skid register or registered take or drop holds
+                                                                         a flit of the VC, a RESERVE increase when slots allow
 configuration              counter clear and a counted event, same       the order is free, the event may or may not be counted
                            cycle
 configuration              RESERVE or BORROW write while that VC's       the VC's grant of that batch is cancelled, it is granted again in
@@ -299,11 +321,14 @@ Reset
 There is one clock domain, so ``rst_n`` always resets the whole design, and it also resets the link layer and the consumers.
 A transfer at an edge where ``rst_n`` is low counts on neither side.
 From the first edge after ``rst_n`` falls, every top register is in reset, and the partitions follow one edge later.
+From the fourth edge after the fall, every output except ``consk_data`` is known, also at power-up with every register unknown.
 A reset empties the pool, sets every chain back to its initial tail, clears every count, credit and epoch, and sets the registers to their reset values.
 Every flit in the pool or in flight is lost, and a configuration request among them gets no response, so the requester must forget its outstanding requests at a reset.
 
 When you release ``rst_n``, keep the release away from a rising edge.
 Let e0 be the first edge at which the synchronizer samples ``rst_n`` high.
+With the release away from an edge, e0 is the first rising edge after it, so the first edge that accepts ``rx_valid`` (e0+18) is the 19th edge after ``rst_n`` rises.
+A release close to an edge can move e0 one edge later.
 
 =======  ==========================================================  ==========================================
 Edge     Top                                                         Partitions

@@ -31,9 +31,9 @@ The credit manager counts the slot as free again once it is in the map, and retu
 A slot is 11 bits, ``{bank[2:0], index[7:0]}``, and bank b sits in row b/2 (row 0 is south) on side b%2 (0 west, 1 east).
 A flit is stored whole in one bank, as four 128-bit words in the four data SRAMs at one index.
 The meta SRAM at the same index holds the check bits of the four words, the next pointer, the flit type and the VC.
-Every chain owns one empty tail slot, so the usable pool is U = 2,048 - 4 x NUM_VC slots (2,016 at 8 VCs).
+Every chain owns one empty tail slot, so the usable pool is U = 2,048 - 4 x NUM_VC slots (2,024 at 6 VCs).
 
-.. table:: Units and their cell estimates (to be replaced by the first synthesis counts)
+.. table:: Units and their cell estimates
 
    ==========  ===========================================  ====================================================================  =======
    Level       Unit                                         Job                                                                   Cells
@@ -45,7 +45,8 @@ Every chain owns one empty tail slot, so the usable pool is U = 2,048 - 4 x NUM_
    top         schedulers and bank arbiter (spine centre)   VC choice for each port, chain order, pointer loop, bookings,         2,500
                                                             in-flight records
    top         credit manager and configuration decoder     claims, grants, batches, registers, responses                         1,500
-   top         output stages (north end)                    west and east merge, output and skid registers, drop and rewind       8,500
+   top         output stages (north end)                    west and east merge, output and skid registers, registered take,      8,500
+                                                            drop, accept and free
    partition   write pipeline                               input register, four SEC-DED encoders, meta word, SRAM write          3,500
    partition   read pipeline                                pointer read and correction, check-bit delay, four decoders           5,500
    partition   bus stations                                 merge of the bank's data into each passing bus                        6,000
@@ -55,7 +56,8 @@ Every chain owns one empty tail slot, so the usable pool is U = 2,048 - 4 x NUM_
    ==========  ===========================================  ====================================================================  =======
 
 The partition units add up to 24,000 cells and the top's to about 19,000, against the required estimates of 24,000 and 18,000.
-The first synthesis at 8 VCs gave 15,532 cells (3,671 flops) for a partition and 48,821 cells (11,358 flops) for the top, so the partition is below its estimate and the top far above it.
+The trial synthesis gave 15,532 cells (3,671 registers) for a partition, below its estimate, and about 2.5 times its estimate for the top (see `Choice of NUM_VC`_).
+Counts for each unit are not measured yet.
 
 Pipeline
 --------
@@ -107,7 +109,7 @@ In cycle t+3 the scheduler uses the returning pointer directly, as if it had alr
 A VC visits its four chains in order, so it can issue one read a cycle, and a single VC drains at one flit a cycle.
 The loop has no slack.
 A read that loses its bank to a write or to another port costs the VC a cycle, and the drain run measures the rate with the link idle and with the link writing.
-The loop's two long wires, from the issue register to the partition and back to the scheduler, each run at most about 230 um (see `Floorplan`_), and each gets one cycle.
+The loop's two long wires, from the issue register to the partition and back to the scheduler, each run at most about 220 um (see `Floorplan`_), and each gets one cycle.
 
 Time frames and bookings
 ------------------------
@@ -148,23 +150,42 @@ A slot is freed only when the consumer accepts its flit.
 Each output stage has an output register (O) and a skid register (S), and in every cycle it works in this order:
 
 1. A flit leaves O when ``consk_ready`` is high, and S moves up.
-2. An arrival whose epoch differs from its VC's current epoch is discarded.
-3. An arrival of the current epoch is taken into the first free register, and its chain's delivery pointer advances.
-4. An arrival that finds O and S both full is dropped, and its VC is rewound.
+2. An arrival whose epoch differs from its VC's epoch as the port sees it is discarded.
+3. An arrival of the current epoch is taken into the first free register.
+4. An arrival that finds O and S both full is dropped.
 
-A rewind sets the VC's four read pointers back to their delivery pointers and its read chain counter to the dropped flit's chain, flips its epoch, and points the port's round robin at the VC, so that the VC is served first.
+The output stage registers its take, drop and accept at the end of the cycle that decides them, and the rest of the design applies them one cycle later.
+A take advances its chain's delivery pointer, the VC's delivery chain counter and its held count.
+A drop rewinds the VC and points the port's round robin at it.
+An accept drives the free of the slot to its bank and the accept to the credit manager from registers in the north end.
+This keeps ``consk_ready``, which has only 418 ps of the cycle left after its input delay, on registers beside the port.
+The chain tables at the spine centre lie 250 to 370 um south of the ports, and the same-cycle path from ``consk_ready`` to them failed timing after placement of the top.
+
+A rewind sets the VC's four read pointers back to their delivery pointers and its read chain counter to its delivery chain counter, flips its epoch, and points the port's round robin at the VC, so that the VC is served first.
 The epoch travels with every read, pointer return and in-flight record, so reads and pointers issued before the rewind are discarded and cannot overwrite the rewound pointers.
 Setting the round robin back to the dropped VC keeps every backlogged VC moving when a slow consumer causes a drop after every accept.
 
-To avoid most drops, a port withholds one issue for each cycle in which O holds a flit that the consumer does not accept.
-A counter per port adds one for each such cycle and subtracts one for each cycle in which it is nonzero, and the port issues nothing while it is nonzero.
+For a drop decided in cycle n, the tables apply the rewind in cycle n+1 and flip the epoch at edge n+2.
+Reads of the VC issued in cycles n and n+1 carry the old epoch, so they are discarded when they arrive and their pointer returns are ignored.
+The port sees the table epoch flipped while it holds a registered drop of the VC that the tables have not applied, so an old arrival in cycle n+1 is discarded as well (DR-2).
+In cycle n+1 the rewind wins over a pointer return and the issue count of the same VC.
+An allocation of the VC in that cycle counts as not yet issued in the new epoch.
+Takes and the drop of a VC come from one port in order, so the delivery pointers and counts that the rewind copies already hold every take before the drop.
+A take and a rewind of one VC never meet in one cycle, because no arrival of the VC is taken in the cycle after its drop.
+An issue of the VC cannot meet its rewind either, because the stall that caused the drop withholds the port's issue in cycle n+1 (see below).
+
+To avoid most drops, a port issues nothing in the cycle after each cycle in which O holds a flit that the consumer does not accept.
+The scheduler model shows that a counter of such cycles, less one for each cycle in which it is nonzero, never exceeds 1, so one register a port holds the rule.
 With ready low for one cycle in twenty, a port then loses only that cycle.
 A port that simply stopped while S was occupied would lose about eight more after each such gap.
 A gap of two or more cycles can still drop a flit, and the rewind then repeats up to eight cycles of reads.
 
 A change of a VC's consumer port is held pending.
-While it is pending nothing more of the VC is issued, and it takes effect when no in-flight read, O or S of the old port holds a flit of the VC.
+While it is pending nothing more of the VC is issued, and it takes effect when no in-flight read, O, S or registered take or drop of the old port holds a flit of the VC.
+
 An uncorrectable next pointer stops its VC, because the rest of the chain is lost.
+The chain's read pointer keeps its old value and the chain waits for a pointer until a rewind, so the corrupt pointer never enters the chain tables.
+The read that the scheduler picks with the returning pointer in that cycle still issues, because the error flag arrives too late to cancel it, and it is marked for discard.
 The VC then issues nothing more and gets no credits, a sticky status bit is set, and only a reset clears it.
 
 Credits
@@ -211,7 +232,7 @@ No credit is ever taken back, and a stopped VC gets no grants.
 
 A reservation decrease applies at once, and credit already sent above the new reservation counts as borrowed.
 An increase is pending until the budget covers it, and while it is pending no VC borrows.
-A write is rejected when the new sum of reservations would exceed U - NUM_VC x W (1,504 at 8 VCs), or when it sets R of VC 0 below 4.
+A write is rejected when the new sum of reservations would exceed U - NUM_VC x W (1,640 at 6 VCs), or when it sets R of VC 0 below 4.
 This limit lets every increase complete while the consumers accept flits.
 Once borrowing stops, each claim falls to at most max(R, W) <= R + W, so the budget reaches at least U - sum R - NUM_VC x W, which covers the increase.
 Without the window, an idle VC could keep its credits forever and block an increase elsewhere.
@@ -250,11 +271,11 @@ Clocking, reset and test
 There is one clock domain, shared with the link layer.
 ``clk`` enters at the south end, beside the link layer, and its trunk runs up the spine.
 Each partition's clock passes through its own clock gate (``rxb_clock_gate``) in the spine, beside that partition's clock pin, so only the trunk runs ahead of the gates.
-The gate's enable is a register on the ungated clock, and it is high while any of these holds:
+The gate's enable is formed from registers on the ungated clock, and it is high while any of these holds:
 
 * reset is asserted, or the 16-cycle window after it lasts (DR-5)
 * the pool holds a flit, or a read is in flight anywhere
-* a command (write, read, pointer read, take or free) was driven to that partition, or the window ended, in the last 24 cycles (DR-6)
+* a command (write, read, pointer read, take or free) was driven to that partition, a flit arrived at ingress, or the window ended, in the last 24 cycles (DR-6)
 * ``rx_valid`` was high in the previous cycle
 
 The last condition opens every gate from the ingress register, so a partition's clock runs before the first write reaches it at E3.
@@ -280,18 +301,19 @@ Scan uses mux-D flops with synchronous reset.
 Shift runs at 100 MHz (10 ns).
 Every partition has four chains, and the top stitches them with its own flops into sixteen chip chains of at most 4,000 flops each.
 
-.. table:: Scan chain lengths (flops from the first synthesis, chains estimated)
+.. table:: Scan chain lengths (flops from the trial synthesis, chains estimated)
 
    ===========  ======================================================================  =======
    Item         Basis                                                                   Flops
    ===========  ======================================================================  =======
-   partition    first synthesis                                                         3,671
-   top          first synthesis at 8 VCs                                                11,358
-   design       8 partitions and the top                                                40,726
-   chip chain   two partition chains and a sixteenth of the top                         2,546
+   partition    trial synthesis                                                         3,671
+   top          trial synthesis at 6 VCs                                                11,137
+   design       8 partitions and the top                                                40,505
+   chip chain   two partition chains and a sixteenth of the top                         2,532
    ===========  ======================================================================  =======
 
-A full load of about 2,550 flops takes 26 us at 100 MHz, and every chain stays well under 4,000 flops.
+The flop counts come from the run record NUM_VC trial synthesis.
+A full load of about 2,530 flops takes 25 us at 100 MHz, and every chain stays well under 4,000 flops.
 
 Floorplan
 ---------
@@ -304,64 +326,72 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The outline is 3:2, wider than tall, at 46% utilization, counting cells, taps and macros over the core.
-Until the first synthesis gives the real cell area, this specification assumes about 0.2 um2 per ASAP7 cell.
-When you have the measured area, you recompute the outline in the same way, and the outline is fixed from it at RTL freeze.
+The floorplan step sizes it from the synthesized netlist.
+It measures the cell area and adds what layout adds to it, that is, the larger scan flops, one buffer at every port, and an allowance of 25% for repair, hold and clock-tree buffers.
+It then fits that area and the SRAMs at 46% into a 3:2 outline whose height is a whole number of 4.32 um (16 rows), so the outline follows the netlist until RTL freeze.
+The figures below are those of the current netlist, as the floorplan step measures them.
 
-================================  ========================================  ===========
-Item                              Basis                                     um2
-================================  ========================================  ===========
-data SRAMs                        4 x 16.72 x 84.00                         5,617.9
-meta SRAM                         1 x 16.72 x 42.00                         702.2
-standard cells                    24,000 x 0.2 (assumption)                 4,800.0
-total                                                                       11,120.2
-core at 46%                       11,120.2 / 0.46                           24,174
-outline 3:2                       width sqrt(1.5 x 24,174), height 2/3      190.4 x 126.9
-================================  ========================================  ===========
+================================  ============================================  ===========
+Item                              Basis                                         um2
+================================  ============================================  ===========
+data SRAMs                        4 x 16.72 x 84.00                             5,617.9
+meta SRAM                         1 x 16.72 x 42.00                             702.2
+synthesized cells                 measured                                      2,377.0
+scan flops                        growth of every flop into its scan flop       267.6
+port buffers                      one for each of the 4,806 port bits           350.4
+repair allowance                  25% of the three rows above                   748.7
+total                                                                           10,063.9
+core at 46%                       10,063.9 / 0.46                               21,878
+outline 3:2                       height sqrt(21,878 / 1.5) rounded to 4.32,    181.44 x 120.96
+                                  width 1.5 x height
+================================  ============================================  ===========
 
-The outline is 190.404 um (3,526 sites of 0.054 um) by 126.90 um (470 rows of 0.27 um), which gives 46.0%.
+The outline is 181.44 um (3,360 sites of 0.054 um) by 120.96 um (448 rows of 0.27 um), which gives 45.9%.
 The partition grid has no ring, so the core fills the outline.
-
-The first synthesis of the partition gave 15,532 cells and 2,247 um2 of cell area, about 0.145 um2 a cell.
-Placement then adds repair and hold buffers, taps and the clock tree, which raise utilization by about 7 to 10 points (estimate), and the 24,000-cell figure already counts 4,000 of these.
-Utilization is measured on the placed and repaired partition, so you size the outline from that area and not from the synthesized area alone.
+The allowance of 25% is meant to bring the routed partition to the planned utilization, and its utilization after routing is not in a run record yet.
 The height matters beyond the area, because the 84 um data SRAMs block M1 to M4 and every horizontal wire passes above or below them (see below).
 
 The partition is drawn with its spine side on the east.
 The west column is placed R0 and the east column MY, so both columns face the spine.
-The four data SRAMs stand in two pairs in the middle band, and each pair faces a shared channel that holds the encoders and decoders of its two words.
-The meta SRAM sits between them and the spine-side logic.
-The SRAMs block M1 to M4 and put their pins on M4, so every horizontal wire between the spine-side logic and the data SRAMs runs in the 42.9 um left above and below them.
-The write words (about 550 wires) go west along the south band, and the corrected read words come back along the north band, where the bus stations lie beside their output pins.
-M2 and M4 give about 48 horizontal tracks per um, so at a height of 126.9 um each band of about 21 um is half used by these wires.
-At 112 um the bands shrink to 28 um in all and the same wires need about 80% of their tracks, which leaves too little for the cells below them.
+The four data SRAMs stand in two pairs from the west edge, 20 um above the south edge, and each pair faces a shared channel of 38 um that holds the encoders and decoders of its two words.
+The meta SRAM sits east of the pairs, and the spine-side logic takes the last 22 um.
+The SRAMs block M1 to M4 and put their pins on M4, so every horizontal wire between the spine-side logic and the channels runs in the south band (20 um) or the north band (17 um).
+The write words (about 550 wires) go west along the south band.
+The bus stations fill the north band, and each data word's stations stand above its SRAM and its half of the channel, beside the word's decoder and pins.
+A corrected read word therefore rises straight from its decoder to its stations and pins, and no read data runs along the north band.
+The stations of each group of 32 bits of the four buses are kept in a slice of the band directly above their pins, together with their input gates, output inverters and port buffers, because the placer otherwise pulls these cells down into the channels and every bus wire then runs down and back up.
 
-About 640 pins (write, read, pointer, free-slot, error, clock, reset, row and scan) are on the spine side on M4.
-At three tracks (0.144 um) apart they take 92 um of the 126.9 um edge, and the pointer pins sit near the middle of the edge.
-Each read bus edge has 2,084 pins (four buses of 512 data bits, 4 VC bits, 2 type bits, 2 error bits and a valid).
-At two M5 tracks apart they would need 200 um, more than the edge, so they take every M5 track, or share M3 where no SRAM lies below, over about 100 um of the edge.
+The 638 other pins (write, read, pointer, free-slot, error, clock, reset, row and scan) are on the spine side on M4.
+At least two tracks (0.096 um) apart, they need 61 um of the 121 um edge.
+Each read bus edge has 2,084 pins (four buses of 512 data bits, 4 VC bits, 2 type bits, 2 error bits and a valid), all on M5, so that a mirrored copy of the partition keeps every pin on track.
+The pins interleave the four buses bit by bit, with bit j of buses 0 to 3 side by side.
+Each data word's 512 pins stand above its SRAM and its half of the channel, on four of every five M5 tracks over the SRAM and on every free track over the channel, clear of the power straps.
+The 36 pins of the valid, VC, type and error bits stand east of the pairs.
 Bit i of each north pin lies directly above bit i of the south pin, so the wires in the channels between rows are straight.
-The bus crosses the SRAMs on M5 and uses 2,084 of the 3,966 M5 tracks, 53%, which the partition's global route must confirm.
+The bus uses 2,084 of the 3,780 M5 tracks across the partition, 55%.
+The partition routes M1 to M5, and its routed results are not in a run record yet.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-=====================  ==========  ========================================================================
-Region                 Size (um)   Basis
-=====================  ==========  ========================================================================
-partition columns      2 x 190.4   partition outline
-spine                  40          vertical tracks, below
-row channels           3 x 10      straight bus wires, below
-partition rows         4 x 126.9   partition outline
-south end              30          ingress and credit registers beside their pins
-north end              40          output stages and part of the bus crossing, below
-die                    420.8 x     width 2 x 190.4 + 40, height 30 + 4 x 126.9 + 3 x 10 + 40
-                       607.6
-=====================  ==========  ========================================================================
+=====================  =============  ========================================================================
+Region                 Size (um)      Basis
+=====================  =============  ========================================================================
+partition columns      2 x 181.44     partition outline
+spine                  40             vertical tracks, below
+row channels           3 x 10         straight bus wires, below
+partition rows         4 x 120.96     partition outline
+south end              30             ingress and credit registers beside their pins
+north end              40             output stages and part of the bus crossing, below
+die                    402.9 x 583.7  width 2 x 181.44 + 40, height 30 + 4 x 120.96 + 3 x 10 + 40
+=====================  =============  ========================================================================
+
+The ends and channels are rounded to whole rows (29.97, 39.96 and 9.99 um), and the spine takes the rest of a whole number of sites (40.01 um).
 
 The spine is a placement region of the top, not a channel.
 At its busiest section it carries about 1,100 vertical wires: the 560-bit write stations, the pointer, read, free-slot and error wires of eight partitions, and the frees.
 A 40 um spine has 2,569 vertical tracks on M3, M5 and M7, so these take 43%.
-The first synthesis gave the top 6,863 um2 of cells in all, which would fill less than a third of the spine's 21,500 um2 even if every cell stood there, so the spine is sized by its wires.
+The top's cells at 6 VCs (see `Choice of NUM_VC`_) come to about 6,800 um2 at the partition's 0.15 um2 a cell (estimate), about a third of the spine's 20,500 um2 even if every cell stood there, so the spine is sized by its wires.
 
 Between two rows of one column nothing but the straight bus wires crosses, so a row channel needs no routing tracks.
 It is 10 um, which keeps 2 um of halo on each partition edge and leaves room for the top's tap and filler rows, and stays within the 12 um limit.
@@ -378,18 +408,21 @@ Read and write buses
 ============================  ========  ============================================================
 Bus and hop                   Length    Stations
 ============================  ========  ============================================================
-read bus, row r to row r+1    137 um    one per row, at the north edge of each partition
-read bus, row 3 to output     240 um    output register of the port, north end (estimate)
-write bus, row r to row r+1   137 um    one per row, in the spine
+read bus, row r to row r+1    131 um    one per row, at the north edge of each partition
+read bus, row 3 to output     300 um    output register of the port, north end (estimate)
+write bus, row r to row r+1   131 um    one per row, in the spine
 write station to partition    80 um     station feeds the west and east partition of its row
-pointer and free wires        230 um    issue, take and free registers at the spine centre
+pointer and take wires        220 um    issue and take registers at the spine centre
+free wires                    550 um    free registers in the output stages, north end (estimate)
 ============================  ========  ============================================================
 
-The station pitch is the partition height plus a channel, 126.9 + 10 = 136.9 um, so the south pairs' read data covers about 410 um to the north edge of row 3 in three hops and one more to the port.
-The last hop runs from the bus pins of row 3 to the port's output register, about 200 um across and 40 um up when those pins stand in the half of the partition nearest the spine, and longer when they spread further out.
+The station pitch is the partition height plus a channel, 120.96 + 10 = 131 um, so the south pairs' read data covers about 390 um to the north edge of row 3 in three hops and one more to the port.
+The bus pins spread over the whole width of a partition, so the last hop runs from the pins of row 3 to the port's output register across up to about 300 um for a copy that crosses the spine, and 40 um up.
+The free registers sit with the output stages, so a free runs from the north end down the spine to the partition, about 550 um to row 0, and it must fit the 0.600 ns that the partition's input budget leaves the top.
+Neither hop is measured yet.
 Ports 0 and 1 are placed west of the die's centre line and ports 2 and 3 east of it.
 The east copies of buses 0 and 1 and the west copies of buses 2 and 3 therefore cross the spine, 2,084 bits in all.
-The north end has 833 M4 and 625 M6 horizontal tracks, which is not enough, so the crossing also uses M6 over rows 3 and 2 (1,983 tracks a row), as the global route of the top must confirm (DR-10).
+The north end has 833 M4 and 625 M6 horizontal tracks, which is not enough, so the crossing also uses M6 over rows 3 and 2 (1,890 tracks a row), as the global route of the top must confirm (DR-10).
 The bus plan lists each bus with its stations, layers, feedthroughs and flat slack.
 
 Port budgets
@@ -413,10 +446,11 @@ Together with a launch of at least 47 ps this covers the 53 ps needed across the
    write               ``wr_*``                            in     0.600       -0.030      0.313       write station of the row, 80 um
    data read           ``rd_*``                            in     0.600       -0.030      0.313       read-command delay of the row (row 0: issue
                                                                                                       register)
-   pointer read        ``pr_valid``, ``pr_index``          in     0.600       -0.030      0.313       issue register at the spine centre, 230 um
-   pointer result      ``ptr_valid``, ``ptr_next``,        out    0.793       0.000       0.120       scheduler at the spine centre, 230 um of wire
+   pointer read        ``pr_valid``, ``pr_index``          in     0.600       -0.030      0.313       issue register at the spine centre, 220 um
+   pointer result      ``ptr_valid``, ``ptr_next``,        out    0.793       0.000       0.120       scheduler at the spine centre, 220 um of wire
                        ``ptr_err``                                                                    and the pointer bypass
-   free slots in       ``fs_take``, ``fs_free_*``          in     0.600       -0.030      0.313       take and free registers at the spine centre
+   free slots in       ``fs_take``, ``fs_free_*``          in     0.600       -0.030      0.313       take register at the spine centre, free
+                                                                                                      registers at the north end, 550 um
    free slots out      ``fs_offer_*``, ``fs_freed``        out    0.793       0.000       0.120       offered-slot queue, credit manager
    errors              ``err_corrected``,                  out    0.793       0.000       0.120       error counters
                        ``err_uncorrectable``
@@ -445,6 +479,7 @@ Ports                                         Direction   Delay (ns)   Left insi
 
 ``consk_ready`` is the tightest.
 It selects the loads of the output and skid registers, about 1,070 flops a port, so its buffer tree must sit beside the port's output stage.
+It also decides the take, drop and accept of the port, and these are registered in the output stage, so ``consk_ready`` reaches no register outside it (see `Chains, epochs, drop and rewind`_).
 
 Power
 -----
@@ -474,13 +509,27 @@ Both figures are to be measured from the workload run, which includes an idle st
 Choice of NUM_VC
 ----------------
 
-NUM_VC is 8 as planned, and may be set from 6 to 12.
-The partition does not depend on it, except for the number of tail slots that each bank holds back at reset.
-The top's chain tables, credit manager, schedulers and registers grow with it, and so does ``crd_count`` (7 x NUM_VC bits).
-After the first synthesis of both levels at 8 VCs, you set NUM_VC to the value in 6 to 12 whose top count comes nearest 18,000 cells, through the define ``RXB_NUM_VC``.
-At 8 VCs the first synthesis is far above that figure, so the choice falls to the low end of the range unless the top's logic shrinks.
-Every value in that range leaves at least five data VCs and does not change the pipeline, so throughput is unchanged, and the workload run must still show it.
-The default reservations (64 a VC) stay within U - NUM_VC x W for every value up to 12.
+NUM_VC is 6, set through the define ``RXB_NUM_VC``, and the design can be built with any value from 6 to 12.
+The partition does not depend on it, except for the number of tail slots that each bank holds back at reset (three at 6 VCs).
+The top's chain tables, credit manager, schedulers and registers grow with it, and so does ``crd_count`` (7 x NUM_VC bits, 42 at 6 VCs).
+
+The trial synthesis built the top at three sizes against its estimate of 18,000 cells, and 6 VCs came nearest it.
+
+======  ======  =========  ===================
+NUM_VC  Cells   Registers  Against 18,000
+======  ======  =========  ===================
+6       44,437  11,137     2.5 times
+8       51,458  11,725     2.9 times
+12      60,399  12,903     3.4 times
+======  ======  =========  ===================
+
+These counts, and the partition's 15,532 cells (3,671 registers) at every size, come from the run record NUM_VC trial synthesis.
+Each VC adds about 1,750 cells of chain tables, scheduler state and credit state.
+Even the smallest size stays far above the estimate, because most of the top is datapath that NUM_VC does not change, and the four output stages alone hold 4,260 registers and the write stations 2,293.
+
+At 6 VCs U = 2,024, and the reservation limit is U - 6 x 64 = 1,640.
+The default reservations (64 a VC, 384 in all) stay within U - NUM_VC x W for every value up to 12.
+Six VCs leave five data VCs and do not change the pipeline, so throughput does not depend on the count, and the workload run at 6 VCs is the measure of it.
 
 Models
 ------
@@ -510,13 +559,14 @@ Protocol and pipeline models gives their rules, properties and counterexamples, 
      - rewind to the oldest unaccepted flit (DR-1), old-epoch pointer applied and old-epoch arrival tested for room (DR-2), meta SRAM booked in row-0 time (DR-3)
    * - Leaves out
      - the batch spread over cycles, the BORROW limit, the saturation at 127, and ingress drops, which are only asserted
-     - a second VC and a second port, port changes, pointer errors and stopped VCs, the credit check and reset
+     - a second VC and a second port, port changes, pointer errors and stopped VCs, the credit check, reset, and the one-cycle delay of registered takes and drops
 
-Both models pass at these sizes, and every variant fails with the property it was built for.
+Both models pass at these sizes, and every variant fails with the property it was built for (Protocol and pipeline models, section Findings).
+The scheduler model applies a take or a drop in the cycle that decides it, while the design applies it one cycle later, and the backpressure run and the core's unit testbench (case ``rewind_races``) cover that delay.
 The credit model showed that the first form of the credit rule, sum max(O + G, R) + T with one count T for all VCs, exceeds U in normal operation, which led to the per-VC claim in `Credits`_.
 Writing the models settled these points, which this specification and Chatham-RXB Interfaces now state:
 
-* a drop wins over an issue or a pointer return of the same VC in the same cycle
+* a rewind wins over an issue or a pointer return of the same VC in the cycle in which it is applied
 * a reservation decrease keeps the credit already sent, which then counts as borrowed
 * a reservation increase is answered at once with status 0 and stays pending
 * a configuration request on the link or in the pool at a reset gets no response
@@ -549,8 +599,8 @@ The testbench is self-checking at the top, against a transaction-level reference
      - One accept every 20 cycles with 2 to 8 backlogged VCs, and one port sustained with ready low one cycle in 20.
      - no VC goes 2N accepts of its port without a flit (N backlogged VCs), the port delivers at least 425 Gb/s
    * - reset
-     - Reset in mid-traffic and a flit in the first cycle after the window, also at NUM_VC = 6.
-     - ``crd_init`` on the first batch, credits granted as the reservations allow
+     - Reset in mid-traffic, a flit in the first cycle after the window, and a flit without credit in every cycle after a release.
+     - ``crd_init`` on the first batch, credits granted as the reservations allow, first counted flit at the 19th edge after the release
    * - poolfull
      - Full pool, frees into one bank only, back-to-back credited flits, and one bank's free path held so that slots stay in transit.
      - no credited flit lost, allocation never short of a slot
@@ -558,8 +608,11 @@ The testbench is self-checking at the top, against a transaction-level reference
      - A reservation increase while another VC streams at its limit, reservation moved from an idle VC, a write just above and one at the reservation limit with every VC idle and holding W credits, port change of a streaming VC under back-pressure.
      - increases complete, order kept, rejected writes answered with status 2
    * - errors
-     - Single and double bit errors in data and pointers, error injection, flits without credit and on unused VCs.
-     - counters, ``consk_err``, STOPPED and DROPPED as specified
+     - Single and double bit errors in data and pointers, a double pointer error on a backlogged VC, error injection, flits without credit and on unused VCs.
+     - counters, ``consk_err``, STOPPED and DROPPED as specified, the error counters compared exactly only in runs without back-pressure, where no read repeats
    * - drain
      - One VC drained with the link idle and with the link writing, and the DR-3 counterexample (a row-3 allocation in cycle a and a normal read of an older flit of that bank decided in a+3).
      - drain rate of each case printed, no lost or reordered flit
+   * - fourstate
+     - Reset from power-up with every register unknown, then a few flits on one VC, in four-state simulation.
+     - every control output known from the fourth edge of reset, every flit delivered
