@@ -22,6 +22,7 @@ module rxb_clock_control
 
   logic [WINDOW_BITS-1:0] window_count;
   logic [NUM_BANKS-1:0][HOLD_BITS-1:0] hold_count;
+  logic [NUM_BANKS-1:0] gate_open;
   logic [NUM_BANKS-1:0] gate_enable;
 
   // synchronize the port reset
@@ -65,12 +66,22 @@ module rxb_clock_control
   // open in reset, window, traffic and hold
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      gate_enable[b] = !rst_sync_n
-                    || window
-                    || pool_busy
-                    || bank_active[b]
-                    || ingress_valid
-                    || hold_count[b] != '0;
+      gate_open[b] = window
+                  || pool_busy
+                  || bank_active[b]
+                  || ingress_valid
+                  || hold_count[b] != '0;
+    end
+  end
+
+  // Register each enable, because the gates sit early in the clock tree and leave the enable path only
+  // about 600 ps. Every command to a partition follows an ingress flit, a held flit or the window by at
+  // least one cycle, so the registered enable still opens the gate in time.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      gate_enable <= '1;
+    end else begin
+      gate_enable <= gate_open;
     end
   end
 
