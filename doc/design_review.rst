@@ -161,3 +161,37 @@ Three faults were found later by runs of the built design, and the last table gi
      - minor
      - The output register loads VC 0 when no flit arrives, so ``consk_vc`` is 0 while ``consk_valid`` is low.
      - fourstate (every control output known from the fourth edge of reset)
+
+The registered output-stage events and the registered clock-gate enable changed the architecture, so the
+specification and the interfaces were reviewed again by a reviewer who had no part in the design and read only
+the requirements and those two documents.
+
+.. list-table:: Review of the registered output stage and clock-gate enable
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Read with "the pool holds a flit" as the count of flits written and not yet taken, a flit that waits 18 or more cycles in the output register after its last command lets the partition's registered gate enable fall, so the free driven after the consumer accepts it reaches a stopped clock and the slot is lost.
+     - serious for the text, none in the design
+     - The enable term counts every flit until the consumer accepts it, output and skid registers included, as the RTL already did. The specification now says so.
+     - credit manager assertion that ``fs_freed`` matches its delay line; the idle run's case that holds the last flit of a bank for 40 cycles before accepting it
+   * - V-2
+     - The scheduler's Murphi model applied take and drop in the cycle that decides them, so it could not tell the design from a variant without the port's epoch correction, which delivers D+1, D, D+1.
+     - serious
+     - The model gains the registered take and drop stage and the epoch correction, with faulty variants that must fail.
+     - ``make model`` and ``make model-faults``
+   * - V-3
+     - A VCSTATUS read next to an arrival, take or transfer of that VC had no stated outcome, because occupancy now changes a cycle after the transfer.
+     - minor
+     - The interfaces state that the order is free.
+     - config (occupancy compared only when the VC is idle)
+   * - V-4
+     - With an odd NUM_VC the surplus tail slots freed in the reset window have no consumer accept behind them, so the check of ``fs_freed`` against the delay line would fail.
+     - minor
+     - The check is off during the reset window, and the surplus frees fall inside it. The specification now says so.
+     - top smoke test at NUM_VC = 7 with assertions (``tests/top/run.sh +define+RXB_NUM_VC=7``)

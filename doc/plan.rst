@@ -140,7 +140,7 @@ Each VC v keeps four chains c = 4v + j (j = 0 to 3), and its flits go to chains 
 A reader that visits the chains in the same order therefore sees the VC in order.
 An arriving flit is written into the tail slot X of its chain with a pointer to a freshly allocated slot Y, which becomes the new tail, so one SRAM write per flit builds the list.
 After reset the tail of chain c is slot ``{c % 8, c / 8}``.
-Each bank holds back indices 0 to TAILS_PER_BANK - 1 (TAILS_PER_BANK = ceil(4 x NUM_VC / 8)) at reset, and for an odd NUM_VC the top frees the surplus indices during the reset window.
+Each bank holds back indices 0 to TAILS_PER_BANK - 1 (TAILS_PER_BANK = ceil(4 x NUM_VC / 8)) at reset, and for an odd NUM_VC the top frees the surplus indices during the reset window, where the credit manager's check of ``fs_freed`` against its delay line is off.
 
 Each chain keeps a tail, a read pointer that advances when a read issues, and a delivery pointer that advances when the output stage takes a flit of the chain.
 Each VC keeps a write, a read and a delivery chain counter, the count of flits written and not yet issued in this epoch, the count of flits held (written and not yet taken), and an epoch bit.
@@ -274,7 +274,7 @@ Each partition's clock passes through its own clock gate (``rxb_clock_gate``) in
 The gate's enable is formed from registers on the ungated clock, and it is high while any of these holds:
 
 * reset is asserted, or the 16-cycle window after it lasts (DR-5)
-* the pool holds a flit, or a read is in flight anywhere
+* the pool holds a flit (written and not yet taken, in flight, or in an output or skid register until the consumer accepts it)
 * a command (write, read, pointer read, take or free) was driven to that partition, a flit arrived at ingress, or the window ended, in the last 24 cycles (DR-6)
 * ``rx_valid`` was high in the previous cycle
 
