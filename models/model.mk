@@ -17,7 +17,9 @@ MODEL_FAULTS := \
   sched_dr1:rxb_sched:1::exactly.one.owner \
   sched_dr2a:rxb_sched:2::pointer.read.of.a.slot.without \
   sched_dr2b:rxb_sched:3:SLOTS_PER_BANK:dropped.flit.is.not.the.next \
-  sched_dr3:rxb_sched:4::meta.SRAM.used.twice
+  sched_dr3:rxb_sched:4::meta.SRAM.used.twice \
+  sched_epoch:rxb_sched:5::arrival.from.the.wrong.chain \
+  sched_return:rxb_sched:6::pointer.read.of.a.slot.without
 
 .PHONY: model model-faults
 

@@ -18,6 +18,8 @@ const
   -- 2 (DR-2a): a pointer return of an old epoch is applied
   -- 3 (DR-2b): an old-epoch arrival is tested for room before it is discarded
   -- 4 (DR-3): the meta SRAM is booked in the row-0 frame
+  -- 5: the port compares arrivals with the table epoch only, ignoring its registered drop
+  -- 6: a pointer return in the cycle of a rewind wins over the rewind
   BROKEN : 0;
 
   SLOTS : BANKS * SLOTS_PER_BANK;
@@ -67,6 +69,19 @@ type
     seq : seq_t;
   end;
 
+  take_t : record
+    valid : boolean;
+    vc : vc_t;
+    lane : lane_t;
+    next : slot_t;
+  end;
+
+  drop_t : record
+    valid : boolean;
+    vc : vc_t;
+    lane : lane_t;
+  end;
+
   slot_reg_t : record
     valid : boolean;
     slot : slot_t;
@@ -114,8 +129,9 @@ var
   port_first : port_t;
   out_reg : array [port_t] of held_t;
   skid_reg : array [port_t] of held_t;
-  stall_q : array [port_t] of boolean;
   hold : array [port_t] of 0..2;
+  take_q : array [port_t] of take_t;
+  drop_q : array [port_t] of drop_t;
   freeing : array [port_t] of array [0..FREE_DELAY-1] of slot_reg_t;
 
 -- Functions and procedures
@@ -190,6 +206,18 @@ begin
   h.valid := false;
 end;
 
+procedure clear_take(var t : take_t);
+begin
+  undefine t;
+  t.valid := false;
+end;
+
+procedure clear_drop(var d : drop_t);
+begin
+  undefine d;
+  d.valid := false;
+end;
+
 procedure clear_slot(var r : slot_reg_t);
 begin
   undefine r;
@@ -220,6 +248,11 @@ begin
   for c : chain_t do
     if tail[c] = s then n := n + 1; endif;
     p := deliver_ptr[c];
+
+    -- Start after a take that the tables have not applied yet
+    for k : port_t do
+      if take_q[k].valid & chain_of(take_q[k].vc, take_q[k].lane) = c then p := take_q[k].next; endif;
+    endfor;
     steps := 0;
     while p != tail[c] & steps <= SLOTS do
       if p = s then n := n + 1; endif;
@@ -244,6 +277,7 @@ begin
   endfor;
   for k : port_t do
     if out_reg[k].valid | skid_reg[k].valid then return false; endif;
+    if take_q[k].valid | drop_q[k].valid then return false; endif;
     for s : stage_t do
       if inflight[k][s].valid then return false; endif;
     endfor;
@@ -292,8 +326,9 @@ begin
     port_next[k] := 0;
     clear_held(out_reg[k]);
     clear_held(skid_reg[k]);
-    stall_q[k] := false;
     hold[k] := 0;
+    clear_take(take_q[k]);
+    clear_drop(drop_q[k]);
     for i : 0..FREE_DELAY-1 do clear_slot(freeing[k][i]); endfor;
   endfor;
   port_first := 0;
@@ -336,6 +371,8 @@ var h : held_t;
 var stall : boolean;
 var returning : array [port_t] of slot_reg_t;
 var delivered : array [vc_t] of boolean;
+var table_epoch : array [vc_t] of epoch_t;
+var seen_epoch : epoch_t;
 var new_book : array [bank_t] of array [2..BOOK_LAST] of boolean;
 begin
   -- Perform the SRAM operations of the coming edge
@@ -483,6 +520,56 @@ begin
     endif;
   endfor;
 
+  -- Apply the takes and drops registered at the ports last cycle, keeping the epoch that the ports see
+  table_epoch := epoch;
+  for p : port_t do
+    if take_q[p].valid then
+      v := take_q[p].vc;
+      c := chain_of(v, take_q[p].lane);
+      deliver_ptr[c] := take_q[p].next;
+      deliver_lane[v] := next_lane(deliver_lane[v]);
+      held[v] := held[v] - 1;
+    endif;
+  endfor;
+
+  -- Rewind, winning over this cycle's pointer returns and issues of the VC
+  for p : port_t do
+    if drop_q[p].valid then
+      v := drop_q[p].vc;
+      for q : port_t do
+        assert !(take_q[q].valid & take_q[q].vc = v) "take and rewind in one cycle";
+      endfor;
+      if BROKEN = 1 then
+        for j : lane_t do
+          c := chain_of(v, j);
+          if skid_reg[p].valid & skid_reg[p].vc = v & skid_reg[p].lane = j then
+            deliver_ptr[c] := skid_reg[p].slot;
+            held[v] := held[v] + 1;
+          endif;
+          if out_reg[p].valid & out_reg[p].vc = v & out_reg[p].lane = j then
+            deliver_ptr[c] := out_reg[p].slot;
+            held[v] := held[v] + 1;
+          endif;
+        endfor;
+        if skid_reg[p].valid & skid_reg[p].vc = v then deliver_lane[v] := skid_reg[p].lane; endif;
+        if out_reg[p].valid & out_reg[p].vc = v then deliver_lane[v] := out_reg[p].lane; endif;
+      else
+        assert drop_q[p].lane = deliver_lane[v] "dropped flit is not the next to deliver";
+      endif;
+      for j : lane_t do
+        c := chain_of(v, j);
+        if !(BROKEN = 6 & returned[c]) then
+          read_ptr[c] := deliver_ptr[c];
+          ptr_wait[c] := false;
+        endif;
+      endfor;
+      read_lane[v] := deliver_lane[v];
+      avail[v] := held[v];
+      epoch[v] := 1 - epoch[v];
+      port_next[p] := v;
+    endif;
+  endfor;
+
   -- Run the output stages
   for i : vc_t do delivered[i] := false; endfor;
   for p : port_t do
@@ -490,7 +577,15 @@ begin
     accept := out_reg[p].valid & ready;
     stall := out_reg[p].valid & !ready;
     r := inflight[p][DATA_STAGE];
-    current := r.valid & r.epoch = epoch[r.vc];
+
+    -- See the table epoch flipped while this port holds a drop of the VC
+    current := false;
+    if r.valid then
+      seen_epoch := table_epoch[r.vc];
+      if BROKEN != 5 & drop_q[p].valid & drop_q[p].vc = r.vc then seen_epoch := 1 - seen_epoch; endif;
+      current := r.epoch = seen_epoch;
+    endif;
+
     count := 0;
     if out_reg[p].valid then count := count + 1; endif;
     if skid_reg[p].valid then count := count + 1; endif;
@@ -521,7 +616,8 @@ begin
       delivered[h.vc] := true;
     endif;
 
-    -- Take a current arrival
+    -- Take a current arrival and register the take
+    clear_take(take_q[p]);
     if current & room then
       v := r.vc;
       c := chain_of(v, r.lane);
@@ -535,45 +631,22 @@ begin
       h.data_vc := r.data_vc;
       h.seq := r.seq;
       if out_reg[p].valid then skid_reg[p] := h; else out_reg[p] := h; endif;
-      deliver_ptr[c] := r.next;
-      deliver_lane[v] := next_lane(deliver_lane[v]);
-      held[v] := held[v] - 1;
+      take_q[p].valid := true;
+      take_q[p].vc := v;
+      take_q[p].lane := r.lane;
+      take_q[p].next := r.next;
     endif;
 
-    -- Rewind the VC of a dropped flit
+    -- Register a drop
+    clear_drop(drop_q[p]);
     if drop then
-      v := r.vc;
-      if BROKEN = 1 then
-        for j : lane_t do
-          c := chain_of(v, j);
-          if skid_reg[p].valid & skid_reg[p].vc = v & skid_reg[p].lane = j then
-            deliver_ptr[c] := skid_reg[p].slot;
-            held[v] := held[v] + 1;
-          endif;
-          if out_reg[p].valid & out_reg[p].vc = v & out_reg[p].lane = j then
-            deliver_ptr[c] := out_reg[p].slot;
-            held[v] := held[v] + 1;
-          endif;
-        endfor;
-        if skid_reg[p].valid & skid_reg[p].vc = v then deliver_lane[v] := skid_reg[p].lane; endif;
-        if out_reg[p].valid & out_reg[p].vc = v then deliver_lane[v] := out_reg[p].lane; endif;
-      elsif r.epoch = epoch[v] then
-        assert r.lane = deliver_lane[v] "dropped flit is not the next to deliver";
-      endif;
-      for j : lane_t do
-        c := chain_of(v, j);
-        read_ptr[c] := deliver_ptr[c];
-        ptr_wait[c] := false;
-      endfor;
-      read_lane[v] := deliver_lane[v];
-      avail[v] := held[v];
-      epoch[v] := 1 - epoch[v];
-      port_next[p] := v;
+      drop_q[p].valid := true;
+      drop_q[p].vc := r.vc;
+      drop_q[p].lane := r.lane;
     endif;
 
-    -- Withhold issue after a stall
-    hold[p] := hold[p] - (hold[p] != 0 ? 1 : 0) + (stall_q[p] ? 1 : 0);
-    stall_q[p] := stall;
+    -- Withhold issue in the cycle after a stall
+    hold[p] := hold[p] - (hold[p] != 0 ? 1 : 0) + (stall ? 1 : 0);
   endfor;
 
   -- Advance the in-flight records
@@ -667,6 +740,9 @@ invariant "every slot has exactly one owner"
 invariant "available flits are held"
   forall v : vc_t do avail[v] <= held[v] end;
 
+invariant "withhold counter at most 1"
+  forall k : port_t do hold[k] <= 1 end;
+
 liveness "every flit is delivered"
   drained();
 
@@ -686,3 +762,11 @@ cover "both output registers full"
 
 cover "meta SRAM booked ahead"
   booked[1][2];
+
+cover "old arrival beside a registered drop"
+  drop_q[0].valid & inflight[0][DATA_STAGE].valid & inflight[0][DATA_STAGE].vc = drop_q[0].vc
+  & inflight[0][DATA_STAGE].epoch = epoch[drop_q[0].vc];
+
+cover "pointer return beside a registered drop"
+  drop_q[0].valid & inflight[0][3].valid & inflight[0][3].vc = drop_q[0].vc
+  & inflight[0][3].epoch = epoch[drop_q[0].vc];
