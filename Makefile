@@ -40,11 +40,15 @@ export BANK_VIEWS ?= build/rxb_bank/views
 BLACKBOX_rxb_top := rxb_bank
 VIEW_LIBS_rxb_top := $(wildcard $(BANK_VIEWS)/rxb_bank_SS.lib)
 VIEW_LEFS_rxb_top := $(wildcard $(BANK_VIEWS)/rxb_bank.lef)
+VIEW_GDS_rxb_top := $(wildcard $(BANK_VIEWS)/../6_final.gds)
+INPUTS_rxb_top_3_2_scan_stitch := $(BANK_VIEWS)/../synth.v
+INPUTS_rxb_top_5_2_hold := $(wildcard $(BANK_VIEWS)/rxb_bank_FF.lib)
 
 # Layout stages of each level, in order
 STAGES_rxb_bank := 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_pdn 3_1_gplace 3_2_scan_stitch 3_3_place \
-  4_cts 5_route 6_final
-STAGES_rxb_top := 2_1_floorplan 2_3_pins 2_4_pdn 3_1_gplace 3_3_place 4_cts 5_route 6_final
+  4_cts 5_route 5_2_hold 6_final
+STAGES_rxb_top := 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_pdn 3_1_gplace 3_2_scan_stitch 3_3_place 4_cts \
+  5_route 5_2_hold 6_final
 STAGES := $(STAGES_$(LEVEL))
 SCRIPT_2_1_floorplan := floorplan.tcl
 SCRIPT_2_2_scan_swap := scan_swap.tcl
@@ -55,12 +59,14 @@ SCRIPT_3_2_scan_stitch := scan_stitch.tcl
 SCRIPT_3_3_place := place.tcl
 SCRIPT_4_cts := cts.tcl
 SCRIPT_5_route := route.tcl
+SCRIPT_5_2_hold := hold_eco.tcl
 SCRIPT_6_final := final.tcl
 
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
-.PHONY: all synth floorplan place cts route final ci-flow views picture check-floorplan early clean-level FORCE
-all: final
+.PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early \
+  clean-level FORCE
+all: gds
 
 define hash_key
 	@mkdir -p $(dir $@)
@@ -86,7 +92,7 @@ synth: $(BUILD)/synth.done
 # Layout stages
 define stage_rule
 $(BUILD)/$(1).key: $(FLOW)/$(SCRIPT_$(1)) $(FLOW)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk \
-  $(BUILD)/$(2).done FORCE
+  $(VIEW_LIBS_$(LEVEL)) $(VIEW_LEFS_$(LEVEL)) $(INPUTS_$(LEVEL)_$(1)) $(BUILD)/$(2).done FORCE
 	$$(hash_key)
 
 $(BUILD)/$(1).done: $(BUILD)/$(1).key
@@ -123,6 +129,26 @@ picture: $(BUILD)/3_3_place.done
 	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_OUT=$(RESULTS)/$(LEVEL)_place.png \
 	  PICTURE_LEFS="$(abspath $(VIEW_LEFS_$(LEVEL)))" \
 	  $(VIEWER_RUN) scripts/picture.tcl
+
+# GDS of the final layout, merged by KLayout. Its technology file is written at run time with full
+# LEF paths, because KLayout reads them relative to the DEF and would drop the vias. The top takes in
+# the partition's own GDS.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_LEFS := $(SYNTH_LEFS) $(abspath $(VIEW_LEFS_$(LEVEL)))
+$(BUILD)/6_final.gds: $(BUILD)/6_final.done $(VIEW_GDS_$(LEVEL))
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS) $(VIEW_GDS_$(LEVEL))" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(RESULTS)/6_final.gds -rd tech_file=$(RESULTS)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+gds: $(BUILD)/6_final.gds
+
+# Clock arrivals of the top's tree against the partitions' views
+clock-report: $(BUILD)/4_cts.done
+	CLOCK_DB=$(RESULTS)/4_cts.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # Abstract for the level above: LEF and one Liberty file per corner
 VIEW_STAGE ?= 6_final

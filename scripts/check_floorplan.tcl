@@ -115,7 +115,7 @@ foreach inst $cells {
 verdict keepouts [expr {$covered == [llength $macros] && $intruders == 0}] \
   "$covered of [llength $macros] SRAMs with a ${macro_halo} um halo, $intruders cells inside"
 
-# Pins: read buses on the south and north edges in M3 or M5, the rest on the east edge in M4
+# Pins: read buses on the south and north edges in M5, the rest on the east edge in M4
 set wrong {}
 set places {}
 foreach bterm [$block getBTerms] {

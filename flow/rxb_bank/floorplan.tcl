@@ -114,20 +114,64 @@ foreach inst [concat $data_rams $meta_rams] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Keep the bus stations in the north band, beside their output pins
-set station_region [odb::dbRegion_create $block stations]
-$station_region setRegionType INCLUSIVE
+# Keep the bus stations in the north band, each data word's above its SRAM and its side of the
+# channel, where the word's pins and decoder lie, and the tags east of the pairs
 set band_bottom [expr {$ram_y + $ram_height + $macro_halo + 0.5}]
-odb::dbBox_create $station_region 0 [um $band_bottom] [um $width] [um $height]
-set station_group [odb::dbGroup_create $station_region stations]
+set spans {}
+foreach {west east} $data_rams {
+  set middle [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  lappend spans [list [[$west getBBox] xMin] $middle] [list $middle [[$east getBBox] xMax]]
+}
+lappend spans [list [[$east getBBox] xMax] [um $width]]
+set station_groups {}
+foreach span $spans name {word0 word1 word2 word3 tags} {
+  set region [odb::dbRegion_create $block stations_$name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [lindex $span 0] [um $band_bottom] [lindex $span 1] [um $height]
+  lappend station_groups [odb::dbGroup_create $region stations_$name]
+}
+
+# Put each station register in its group with its input gate and output inverter. Left free, the
+# placer pulls the gates down beside the decoders, and the bus wire from the south pin then rises
+# through the channel.
 set stations 0
 foreach inst [$block getInsts] {
-  if {[string match $station_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $station_group addInst $inst
-    incr stations
+  set name [$inst getName]
+  if {![string match $station_pattern $name] || ![[$inst getMaster] isSequential]} continue
+  if {[regexp {north_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    set group [lindex $station_groups [expr {$bit / 128}]]
+  } else {
+    set group [lindex $station_groups end]
+  }
+  $group addInst $inst
+  incr stations
+  foreach pin {D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {$cell eq $inst || [$master isSequential] || [$cell getGroup] ne "NULL"} continue
+      if {($pin eq "D" && [$iterm isOutputSignal]) || ($pin eq "QN" && [string match INV* [$master getName]])} {
+        $group addInst $cell
+      }
+    }
   }
 }
 puts "floorplan: $stations bus station registers kept in the north band above y $band_bottom"
+foreach group $station_groups {
+  puts "floorplan: [$group getName] holds [llength [$group getInsts]] cells"
+}
+
+# Remove the rows along the north and south edges. The power grid reaches the rails on the die's
+# edges only at the east end, so a cell there would see a drop that grows to the west.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Insert taps and end caps, rows ending just outside the halo
 set row_halo [expr {$macro_halo + 0.5}]

@@ -7,8 +7,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew, load and fan-out, scan_en included
+# Buffer the ports, and keep the buffers through every repair, so that no port meets logic directly
 buffer_ports
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept through repair"
+
+# Keep the buffers of the bus ports with their stations in the north band. The placer keeps every
+# cell that is not in a region's group out of the region, so a free output buffer would be pushed
+# down into the channels. An input buffer left at the south edge would crowd the pins there and
+# take the long wire up to the station as its load.
+set grouped 0
+foreach bterm [$block getBTerms] {
+  if {![string match rb* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    set pin [expr {[string match rbn_* [$bterm getName]] ? "A" : "Y"}]
+    foreach neighbour [[[$buffer findITerm $pin] getNet] getITerms] {
+      set group [[$neighbour getInst] getGroup]
+      if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+        $group addInst $buffer
+        incr grouped
+      }
+    }
+  }
+}
+puts "place: $grouped bus port buffers kept with their stations"
+
+# Repair slew, load and fan-out, scan_en included
 repair_design
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]

@@ -43,6 +43,34 @@ proc port_net {name} {
   return $net
 }
 
+# Remove a net that drives nothing, with the buffers and tie cells that drove only it. A constant left
+# behind under the port's name would read as a second driver of the port.
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      return
+    }
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} {
+      return
+    }
+    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # Stitch four chains of equal length, each from scan_in[c] to scan_out[c]
 set count [llength $ordered]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -64,15 +92,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set constant [$out getNet]
   if {$constant ne "NULL"} {
     $out disconnect
-    foreach iterm [$constant getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$constant getITerms]] == 1
-          && [llength [$constant getBTerms]] == 0} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$constant getITerms]] == 0 && [llength [$constant getBTerms]] == 0} {
-      odb::dbNet_destroy $constant
-    }
+    remove_dangling $constant
   }
   $out connect $previous
   puts "scan_stitch: chain $chain holds [expr {$last - $first + 1}] flops"

@@ -42,16 +42,22 @@ set repair_allowance 0.25
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set data_master fakeram_256x128
 set meta_master fakeram_256x64
-set channel_width 30.0
+set channel_width 38.0
 set macro_halo 1.0
 set station_pattern {*u_station.north_*}
-set south_band 15.12
+set south_band 19.98
 set tap_distance 25
 
 # Pins
 set spine_layer M4
-set bus_layers {M5 M3}
+set bus_layers {M5}
 set pin_size {0.024 0.24}
+# Keep bus pins off the side edges, where the via below a pin would reach past the die
+set pin_edge_margin 0.2
+# Bus pins take four of every five M5 tracks over an SRAM, where M5 is the only free layer
+set sram_pin_tracks {0 1 2 3}
+# Bits of each bus whose stations share one slice of the north band
+set station_slice_bits 32
 
 # Routing
 set min_layer M1

@@ -10,6 +10,8 @@ file mkdir $views
 # Extract the routed layout at this session's one corner, or estimate an unrouted one
 if {$stage eq "6_final"} {
   extract_parasitics -ext_model_file $rc_rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

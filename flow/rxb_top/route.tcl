@@ -9,36 +9,74 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Keep the placement's adjustments, the north end's M2 included
+# Keep the north end's M2 adjustment of the placement, and half its general one
+# The repairs on global routes add some 12,000 buffers, and with 10% of every layer held back the
+# reroute ends a few tracks short in the north end.
 lassign $north_end_adjustment layer adjustment
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+set_global_routing_layer_adjustment M2-M7 [expr {$layer_adjustment / 2}]
 set_global_routing_region_adjustment \
   [list 0 [expr {([$die yMax] - $north_end * $dbu) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -layer $layer -adjustment $adjustment
 
-# Route globally and repair on its parasitics
+# Keep the read buses straight on M5 across the channels
+# Each bus bit runs from a partition's north pin to the same bit's south pin of the partition above, at
+# the same x. Left free, the global router lifts these nets to M6 and M7 where the channel's edge gcells
+# look full, and the detailed router cannot fit two via stacks a bit at the 48 nm pin pitch.
+set channel_pins {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0} continue
+  set pins {}
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getName] ne $bank_master} break
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $pins] == 2 && [llength [lsearch -all -glob $pins */rbn_*]] == 1 && [llength [lsearch -all -glob $pins */rbs_*]] == 1} {
+    lappend channel_pins [lindex $pins 0]
+  }
+}
+set channel_nets [get_nets -of_objects [get_pins $channel_pins]]
+puts "route: [llength $channel_nets] read-bus nets kept on M5 across the channels"
+set_net_routing -layers M5 $channel_nets
+
+# Route globally, with no overflow allowed
 global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max > $reports/5_1_grt_timing.txt
+report_tns >> $reports/5_1_grt_timing.txt
+report_worst_slack -min >> $reports/5_1_grt_timing.txt
+
+# Repair on the global routes and reroute what the repair touched
+# repair_design is left out here: on global routes it buffers every net into or over the partitions
+# against crosstalk (27,000 buffers), which no limit asks for and which overflows the north end.
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-report_worst_slack -max > $reports/5_global_route_wns.txt
-report_tns >> $reports/5_global_route_wns.txt
-report_worst_slack -min >> $reports/5_global_route_wns.txt
+report_worst_slack -max >> $reports/5_1_grt_timing.txt
+report_tns >> $reports/5_1_grt_timing.txt
+report_worst_slack -min >> $reports/5_1_grt_timing.txt
+report_checks -path_delay max -group_path_count 10 > $reports/5_1_grt_paths.txt
 report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 write_def $results/5_1_global_route.def
 
+# Protect long nets against antenna faults
+repair_antennas
+
 # Route in detail
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/5_route_drc.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/5_route_drc.rpt -verbose 1
+check_antennas
+
+# Fill the rows and tie the fill to the supplies
 filler_placement $fillers
+global_connect
 check_placement
 
 save_stage 5_route

@@ -23,6 +23,7 @@ if {[info exists ::env(BANK_VIEWS)]} {
   set bank_views [file join [file dirname $results] rxb_bank views]
 }
 set bank_lef $bank_views/rxb_bank.lef
+set bank_bus_layers M5
 proc bank_lib {corner} {
   return $::bank_views/rxb_bank_$corner.lib
 }

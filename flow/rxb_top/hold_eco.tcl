@@ -1,0 +1,82 @@
+# Top hold repair on the routed layout
+
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+
+# Load the slow and the fast corner, partitions included
+# Earlier stages repair hold at the slow corner alone. At the fast corner the partitions' outputs come
+# soonest, and the wires are extracted here, since the timer sees extraction only through a SPEF.
+define_corners SS FF
+foreach hold_corner {SS FF} {
+  foreach lib [concat [corner_libs $hold_corner] [list [bank_lib $hold_corner]]] {
+    read_liberty -corner $hold_corner $lib
+  }
+}
+read_db $results/5_route.odb
+read_sdc $sdc_file
+read_rc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign $north_end_adjustment layer adjustment
+set_global_routing_layer_adjustment M2-M7 [expr {$layer_adjustment / 2}]
+set_global_routing_region_adjustment \
+  [list 0 [expr {([$die yMax] - $north_end * $dbu) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -layer $layer -adjustment $adjustment
+
+# Note every cell's place, to find afterwards the nets whose pins were added or moved
+remove_fillers
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Extract and repair hold at both corners
+extract_parasitics -ext_model_file $rc_rules
+write_spef $results/5_2_hold_in.spef
+foreach hold_corner {SS FF} {
+  read_spef -corner $hold_corner $results/5_2_hold_in.spef
+}
+report_worst_slack -min -corner SS > $reports/5_2_hold.txt
+report_worst_slack -min -corner FF >> $reports/5_2_hold.txt
+report_worst_slack -max -corner SS >> $reports/5_2_hold.txt
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+report_worst_slack -min -corner SS >> $reports/5_2_hold.txt
+report_worst_slack -min -corner FF >> $reports/5_2_hold.txt
+report_worst_slack -max -corner SS >> $reports/5_2_hold.txt
+report_tns >> $reports/5_2_hold.txt
+
+# Take the wires off every net of a new or moved cell, and route those nets again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold_eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/5_2_hold_drc.rpt -verbose 1
+check_antennas
+
+# Fill the rows again and tie the fill to the supplies
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage 5_2_hold
