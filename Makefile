@@ -64,7 +64,7 @@ SCRIPT_6_final := final.tcl
 
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
-.PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early \
+.PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early signoff \
   clean-level FORCE
 all: gds
 
@@ -162,3 +162,20 @@ clean-level:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Whole rebuild and sign-off of both levels: the partition to GDS and views, its sign-off, the top to GDS,
+# its sign-off, then the project's own checks (flat timing in every mode and corner, clock report, four-state
+# reset run, floorplan check). Each sign-off writes to its own folder.
+SIGNOFF_OUT := build/signoff
+signoff:
+	$(MAKE) --no-print-directory LEVEL=rxb_bank gds views
+	$(SIGNOFF) run signoff/rxb_bank.toml -j 4 --out $(SIGNOFF_OUT)/rxb_bank
+	$(MAKE) --no-print-directory LEVEL=rxb_top gds
+	$(SIGNOFF) run signoff/rxb_top.toml -j 4 --out $(SIGNOFF_OUT)/rxb_top
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/rxb_top BANK_SIGNOFF=$(SIGNOFF_OUT)/rxb_bank \
+	    $(PNR_RUN) scripts/flat_timing.tcl || exit 1; \
+	done; done
+	$(MAKE) --no-print-directory LEVEL=rxb_top clock-report
+	$(MAKE) --no-print-directory LEVEL=rxb_bank check-floorplan
+	tools/fourstate.sh

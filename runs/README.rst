@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack and hold are at the slow corner with 5%
+derates and 28/8 ps uncertainty, from the flow's own timer unless the source says sign-off. Records of the
+runs that decided something are in this folder, named by date and subject.
+
+.. table:: Run table
+
+   ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
+   Level        Run                                    Stage reached    WNS (ps)    TNS (ps)    Hold (ps)  Overflow                     DRC     Area (um2)   Record
+   ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
+   rxb_top      NUM_VC trial at 6, 8, 12               synthesis        -263 (6)    --          --         --                           --      --           2026-12-20-num-vc-trial
+   rxb_bank     first flow, grouped pins               global route     +7.1        0           +14.1      39,714                       --      9,777        2026-12-20-bank-congestion
+   rxb_bank     pins per word, 38 um channels          global route     --          --          --         50,072                       --      --           2026-12-20-bank-congestion
+   rxb_bank     stations fenced, port-buffer strip     global route     -70         --          +4         2,305                        --      --           2026-12-20-bank-congestion
+   rxb_bank     south band 19.98 um                    detailed route   +37.4       0           +15.1      832 (free tracks)            1,724   9,941        2026-12-20-bank-congestion
+   rxb_bank     all bus pins on M5                     detailed route   +8.8        0           +11.4      545 (free tracks)            2       9,796        2026-12-20-bank-congestion
+   rxb_bank     hold stage, extracted wires            final            +8.7        0           +26.3      164 to 3,114 (free tracks)   0       10,259       2026-12-20-bank-signoff
+   rxb_top      run 2, first full pass                 global route     -127        -233,000    +14        none over real capacity      --      9,330        2026-12-20-top-first-pass
+   rxb_top      run 3, partitions on tracks            global route     -150        -162,000    +16        none over real capacity      --      10,627       2026-12-20-top-first-pass
+   ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
+
+Top area is the top's own cells; partition area is the standard cells of one partition.
