@@ -88,6 +88,7 @@ module rxb_tb;
   for (genvar k = 0; k < NUM_PORTS; k++) begin : gen_consumer
     rxb_consumer_model #(.PORT(k)) consumer (
       .clk    (clk),
+      .rst_n  (rst_n),
       .active (outputs_judged),
       .valid  (cons_valid[k]),
       .data   (cons_data[k]),
@@ -258,13 +259,10 @@ module rxb_tb;
     model.link_queue.push_back(flit);
   endtask
 
-  // Send one configuration request and wait for its response
-  task automatic config_access(input logic [7:0] opcode, input logic [7:0] address, input logic [31:0] value,
-                               output logic [31:0] result, input logic [31:0] mask = '1,
-                               input int expect_status = -1);
+  // Queue one configuration request for the link
+  task automatic queue_request(input logic [7:0] opcode, input logic [7:0] address, input logic [31:0] value,
+                               input logic [31:0] mask, output longint tag);
     rxb_flit_t flit;
-    longint tag;
-    int waited;
     tag = model.next_tag;
     model.next_tag++;
     flit = '0;
@@ -277,6 +275,15 @@ module rxb_tb;
     flit.data[127:64] = tag;
     flit.mask[63:32] = mask;
     model.link_queue.push_back(flit);
+  endtask
+
+  // Send one configuration request and wait for its response
+  task automatic config_access(input logic [7:0] opcode, input logic [7:0] address, input logic [31:0] value,
+                               output logic [31:0] result, input logic [31:0] mask = '1,
+                               input int expect_status = -1);
+    longint tag;
+    int waited;
+    queue_request(opcode, address, value, mask, tag);
     waited = 0;
     result = '0;
     while (!model.response_value.exists(tag)) begin
@@ -309,6 +316,20 @@ module rxb_tb;
     config_read(REG_DROPPED, value);
     note($sformatf("%s: counters corrected %0d, uncorrectable %0d, dropped %0d",
                    what, model.corrected, model.uncorrectable, model.dropped));
+    check_status(what);
+  endtask
+
+  // Check that no change is pending and that each data VC's occupancy matches the reference
+  task automatic check_status(input string what);
+    logic [31:0] value;
+    for (int v = 0; v < NUM_VC; v++) begin
+      config_read(REG_VCSTATUS + 8'(v), value, 32'h0);
+      if (value[STATUS_PENDING_PORT] || value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("%s: VCSTATUS of VC %0d shows a pending change (%h) with none outstanding", what, v, value));
+      if (v != 0 && !model.stop_expected[v] && int'(value[10:0]) != model.held(v))
+        model.fail($sformatf("%s: VCSTATUS of VC %0d shows occupancy %0d, expected %0d", what, v, value[10:0], model.held(v)));
+    end
+    note($sformatf("%s: no change pending, occupancies match", what));
   endtask
 
   // Wait until VCSTATUS shows no pending change of the given kind
@@ -452,6 +473,38 @@ module rxb_tb;
 
     row3_meta_race();
     check_counters("backpressure");
+
+    for (int v = 0; v < NUM_VC; v++) rewind_alone(v);
+    check_counters("backpressure");
+  endtask
+
+  // Rewind one VC on its own port while the VC that shares its table row has delivered a
+  // different number of flits, so that a rewind to the wrong VC's delivery chain shows
+  task automatic rewind_alone(input int vc);
+    int partner;
+    int port;
+    partner = vc ^ 1;
+    port = model.port_now[vc];
+    if (partner < NUM_VC && model.delivered[vc] % 4 == model.delivered[partner] % 4) begin
+      send_data(partner == 0 ? vc : partner);
+      wait_quiet(100, "rewind set-up");
+    end
+    note($sformatf("backpressure: VC %0d rewinds alone on port %0d, %0d and %0d flits delivered by VCs %0d and %0d",
+                   vc, port, model.delivered[vc], model.delivered[partner], vc, partner));
+    model.ready_mode[port] = READY_NEVER;
+    if (vc == 0) begin
+      for (int i = 0; i < 9; i++) begin
+        longint tag;
+        queue_request(OP_READ, REG_ID, 32'd0, '1, tag);
+      end
+    end else begin
+      model.stream_mask = 16'(1 << vc);
+      model.stream_cap = 9;
+    end
+    tick(40);
+    model.stream_mask = '0;
+    model.ready_mode[port] = READY_ALWAYS;
+    wait_quiet(200, "rewind alone");
   endtask
 
   // Meet a meta write in a row-3 bank with a pointer read of an older flit in the same bank.
@@ -647,6 +700,36 @@ module rxb_tb;
     if (model.committed() != USABLE)
       model.fail($sformatf("poolfull: %0d slots held or credited when full, expected %0d", model.committed(), USABLE));
 
+    // Spend the credits of VC 0 on requests whose responses wait on the stalled port 0, so that
+    // every slot of the pool holds a flit
+    note($sformatf("poolfull: %0d configuration requests take the rest of the pool", model.link_credit[0]));
+    for (int i = model.link_credit[0]; i > 0; i--) begin
+      longint tag;
+      queue_request(OP_READ, REG_ID, 32'd0, '1, tag);
+    end
+    tick(model.link_queue.size() + 40);
+    total = 0;
+    for (int v = 0; v < NUM_VC; v++) total += model.held(v);
+    if (total != USABLE || model.link_queue.size() != 0)
+      model.fail($sformatf("poolfull: %0d flits held with every credit spent, expected %0d", total, USABLE));
+
+    // Keep VC 0 busy on a full pool: its responses drain while queued requests take each credit
+    // as it returns, so that several are in the pool at once
+    note("poolfull: configuration traffic on a full pool");
+    model.ready_mode[0] = READY_ALWAYS;
+    for (int i = 0; i < 128; i++) begin
+      longint tag;
+      queue_request(OP_READ, REG_ID, 32'd0, '1, tag);
+    end
+    for (int waited = 0; model.owed(0) != 0 || model.link_queue.size() != 0; waited++) begin
+      if (waited == 1500) begin
+        model.fail($sformatf("poolfull: %0d configuration requests still owed", model.owed(0) + model.link_queue.size()));
+        break;
+      end
+      tick();
+    end
+    model.ready_mode[0] = READY_NEVER;
+
     // Free one flit at a time, with each credit used in the cycle it arrives
     note("poolfull: single frees");
     for (int i = 0; i < 32; i++) begin
@@ -784,16 +867,86 @@ module rxb_tb;
     config_write(REG_PORT + 8'd3, 32'd3);
     send_data(3);
     wait_quiet(100, "VC 3 back on port 3");
+
+    busy_port_move();
+    for (int port = 0; port < NUM_PORTS; port++) shared_port(port);
+    for (int v = 1; v < NUM_VC; v++) config_write(REG_PORT + 8'(v), 32'(v % NUM_PORTS));
+    send_data(1);
+    wait_quiet(200, "ports restored");
     check_counters("config");
   endtask
 
-  // Arm a read fault in every bank's copy of one SRAM, stream, and count the flits it hits
+  // Move an idle VC off a port whose output register another VC keeps full. The idle VC holds
+  // nothing, so its change must apply at once.
+  task automatic busy_port_move();
+    int idle_vc;
+    int busy_vc;
+    idle_vc = 1;
+    busy_vc = 1 + NUM_PORTS;
+    note($sformatf("config: idle VC %0d leaves port 1 while VC %0d keeps it busy", idle_vc, busy_vc));
+    model.stream_mask = 16'(1 << busy_vc);
+    model.stream_cap = 30;
+    model.ready_mode[1] = READY_ONE_IN;
+    model.ready_param[1] = 3;
+    tick(100);
+    model.ready_mode[1] = READY_NEVER;
+    config_write(REG_PORT + 8'(idle_vc), 32'd2);
+    wait_not_pending(idle_vc, STATUS_PENDING_PORT, 100, "idle VC off a busy port");
+    model.ready_mode[1] = READY_ONE_IN;
+    send_data(idle_vc);
+    tick(40);
+    if (model.port_moves_done[idle_vc] == 0) model.fail($sformatf("config: VC %0d never came out on port 2", idle_vc));
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(500, "busy port drain");
+    config_write(REG_PORT + 8'(idle_vc), 32'd1);
+  endtask
+
+  // Put every data VC on one port, so that every VC meets every port's scheduler. Light traffic
+  // gives fresh reads; a backlog built while the port is stalled reaches high slot indices and
+  // then drains against a random ready. Each VC must make progress.
+  task automatic shared_port(input int port);
+    int count[NUM_VC];
+    note($sformatf("config: every data VC on port %0d", port));
+    for (int v = 1; v < NUM_VC; v++) config_write(REG_PORT + 8'(v), 32'(port));
+    wait_quiet(200, "moves to one port");
+    for (int v = 0; v < NUM_VC; v++) count[v] = model.delivered[v];
+
+    // light traffic, fresh reads
+    model.stream_mask = data_vcs();
+    model.stream_cap = 4;
+    model.stream_percent = 25;
+    tick(150);
+
+    // backlog, then random ready
+    model.stream_percent = 100;
+    model.stream_cap = 150;
+    model.ready_mode[port] = READY_NEVER;
+    tick(200);
+    model.ready_mode[port] = READY_RANDOM;
+    model.ready_param[port] = 40 + 15 * port;
+    tick(300);
+    model.ready_mode[port] = READY_ALWAYS;
+    tick(100);
+    for (int v = 1; v < NUM_VC; v++)
+      if (model.delivered[v] - count[v] < 8)
+        model.fail($sformatf("config: VC %0d delivered %0d flits on shared port %0d", v, model.delivered[v] - count[v], port));
+    model.stream_mask = '0;
+    wait_quiet(1500, "shared port drain");
+  endtask
+
+  // Arm a read fault in every bank's copy of one SRAM, stream, and count the flits it hits. With
+  // walk set, every read of that SRAM is faulty and the faulty bits move at each read, so that
+  // the decoders meet every syndrome.
   task automatic fault_phase(input string instance_name, input logic [127:0] mask, input logic [1:0] err,
-                             input bit backlog, input string what);
-    note($sformatf("errors: %s through the fault hook (%s, index %0d)", what, instance_name, TAILS_PER_BANK));
+                             input bit backlog, input string what, input bit walk = 0);
+    if (walk) note($sformatf("errors: %s through the fault hook (%s, every index)", what, instance_name));
+    else note($sformatf("errors: %s through the fault hook (%s, index %0d)", what, instance_name, TAILS_PER_BANK));
     rxb_sram_fault_pkg::fault_instance = instance_name;
     rxb_sram_fault_pkg::fault_address = 8'(TAILS_PER_BANK);
     rxb_sram_fault_pkg::fault_mask = mask;
+    rxb_sram_fault_pkg::fault_every_address = walk;
+    rxb_sram_fault_pkg::fault_walk = walk;
     model.tolerate_err = err;
     model.fault_hits = 0;
     model.stream_mask = data_vcs();
@@ -805,6 +958,8 @@ module rxb_tb;
     model.stream_mask = '0;
     wait_quiet(1000, what);
     rxb_sram_fault_pkg::fault_mask = '0;
+    rxb_sram_fault_pkg::fault_every_address = 0;
+    rxb_sram_fault_pkg::fault_walk = 0;
     rxb_sram_fault_pkg::fault_instance = "";
     model.tolerate_err = 2'b00;
     note($sformatf("errors: %s hit %0d flits", what, model.fault_hits));
@@ -819,12 +974,16 @@ module rxb_tb;
     int sent_before;
 
     // data and pointer faults, each from a fresh reset
-    fault_phase("u_data_sram0.u_macro", 128'h1 << 5, 2'b01, 0, "single data bit error");
-    apply_reset(4, 0);
-    wait_credits_full(80, "credits after reset");
-    fault_phase("u_data_sram3.u_macro", (128'h1 << 3) | (128'h1 << 77), 2'b10, 0, "double data bit error");
-    apply_reset(4, 0);
-    wait_credits_full(80, "credits after reset");
+    for (int w = 0; w < 4; w++) begin
+      fault_phase($sformatf("u_data_sram%0d.u_macro", w), 128'h1 << (5 + 30 * w), 2'b01, 0,
+                  $sformatf("single bit errors in word %0d", w), 1);
+      apply_reset(4, 0);
+      wait_credits_full(80, "credits after reset");
+      fault_phase($sformatf("u_data_sram%0d.u_macro", w), (128'h1 << (3 + w)) | (128'h1 << (77 - 9 * w)), 2'b10, 0,
+                  $sformatf("double bit errors in word %0d", w), 1);
+      apply_reset(4, 0);
+      wait_credits_full(80, "credits after reset");
+    end
     fault_phase("u_meta_sram.u_macro", 128'h1 << 36, 2'b01, 1, "single pointer error");
 
     note("errors: single and double data bit errors through INJECT");
@@ -939,6 +1098,8 @@ module rxb_tb;
       model.stream_cap = backlog;
       while (model.held(1) < backlog && cycle < 40000) tick();
       model.stream_mask = '0;
+      if (model.held(1) < backlog)
+        model.fail($sformatf("drain: VC 1 holds only %0d of %0d flits, so it could not borrow", model.held(1), backlog));
       tick(20);
       flits = model.delivered[1];
       if (pass == 1) begin
