@@ -1,0 +1,67 @@
+# Continuous integration
+
+CI_OUT ?= build/ci
+CI_THREADS ?= 4
+CI_BANK ?= build/rxb_bank
+CI_TOP ?= build/rxb_top
+CI_STEPS ?= bench flow flow-log equiv early-bank early-top fourstate
+
+.PHONY: ci $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) ci-flow-bank
+
+# Run every step, time it, and fail at the end if any step failed
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  target=ci-$$step; \
+	  [ $$step = flow ] && target=ci-flow-bank; \
+	  echo "ci: $$step started at $$(date +%T)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(CI_OUT)/$$step.log 2>&1; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  tail -n 12 $(CI_OUT)/$$step.log | sed 's/^/  | /'; \
+	  echo "ci: $$step $$verdict in $$seconds s, log $(CI_OUT)/$$step.log"; \
+	  printf '%-12s %-5s %6d s\n' $$step $$verdict $$seconds >> $(CI_OUT)/times.txt; \
+	done; \
+	echo "ci: summary"; \
+	cat $(CI_OUT)/times.txt; \
+	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of the sources, the bench and the mutants at the top
+ci-bench:
+	$(SIGNOFF) run signoff/rxb_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+
+# The partition through global placement, scan stitching and legalization, and the floorplan check
+ci-flow-bank:
+	$(MAKE) --no-print-directory BUILD=$(CI_BANK) THREADS=$(CI_THREADS) ci-flow
+
+# Stop on a constraint that matches nothing in any stage of that flow
+CI_NOTHING_MATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|does nothing|there is no clock)
+ci-flow-log:
+	@logs="$(wildcard $(CI_BANK)/logs/2_*.log $(CI_BANK)/logs/3_*.log)"; \
+	if [ -z "$$logs" ]; then echo "flow-log: no stage logs in $(CI_BANK)/logs"; exit 1; fi; \
+	echo "flow-log: reading $$(echo $$logs | wc -w) stage logs"; \
+	if grep -E '$(CI_NOTHING_MATCHED)' $$logs; then \
+	  echo "flow-log: FAIL, a constraint matches nothing"; exit 1; \
+	fi; \
+	echo "flow-log: every constraint matches"
+
+# Equivalence of the partition's netlist with its RTL
+ci-equiv:
+	EQUIV_TOP=rxb_bank EQUIV_NETLIST=$(CI_BANK)/synth.v EQUIV_WORK=build/equiv/rxb_bank EQUIV_WALL_S=900 \
+	  EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL_rxb_bank)" tools/equiv.sh
+
+# Early sign-off of the placed partition and of the synthesized top
+ci-early-bank:
+	$(SIGNOFF) run signoff/rxb_bank.toml -j 4 --out build/signoff/ci_early_bank --early $(CI_BANK)/3_3_place.def
+
+ci-early-top:
+	$(MAKE) --no-print-directory LEVEL=rxb_top BUILD=$(CI_TOP) THREADS=$(CI_THREADS) synth
+	$(SIGNOFF) run signoff/rxb_top.toml -j 4 --out build/signoff/ci_early_top --early $(CI_TOP)/synth.v
+
+# Four-state reset simulation of the top
+ci-fourstate:
+	FOURSTATE_OUT=build/fourstate tools/fourstate.sh
