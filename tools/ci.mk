@@ -4,7 +4,7 @@ CI_OUT ?= build/ci
 CI_THREADS ?= 4
 CI_BANK ?= build/rxb_bank
 CI_TOP ?= build/rxb_top
-CI_STEPS ?= bench flow flow-log equiv early-bank early-top fourstate
+CI_STEPS ?= tools bench flow flow-log equiv early-bank early-top fourstate
 
 .PHONY: ci $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) ci-flow-bank
 
@@ -29,6 +29,13 @@ ci:
 	cat $(CI_OUT)/times.txt; \
 	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Check that the team's tools are installed
+ci-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool at $$(command -v $$tool)"; \
+	done
 
 # Sign-off of the sources, the bench and the mutants at the top
 ci-bench:
