@@ -309,8 +309,9 @@ configuration              register write and traffic of the VC          applies
                                                                          a flit of the VC, a RESERVE increase when slots allow
 configuration              counter clear and a counted event, same       the order is free, the event may or may not be counted
                            cycle
-configuration              VCSTATUS read and an arrival, take or         the order is free, the occupancy read may or may not include it
-                           transfer of that VC, same or next cycle
+configuration              VCSTATUS read and an arrival, take or         the order is free, the occupancy read may or may not include it,
+                           transfer of that VC, up to two cycles         and it is exact once the VC is idle
+                           apart
 configuration              RESERVE or BORROW write while that VC's       the VC's grant of that batch is cancelled, it is granted again in
                            grant is being computed                       the next batch
 configuration              INJECT and data flits                         the first data flit accepted after the request takes the error

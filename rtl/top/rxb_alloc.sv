@@ -43,15 +43,21 @@ module rxb_alloc
   // pick a bank round robin
   assign masked = queue_ready & turn_q;
 
+  // Find the first bank of both halves of the rotation at once, then select.
   always_comb begin
-    logic [NUM_BANKS-1:0] candidates;
-    logic seen;
-    candidates = (masked != '0) ? masked : queue_ready;
-    seen = 1'b0;
+    logic [NUM_BANKS-1:0] first_masked;
+    logic [NUM_BANKS-1:0] first_ready;
+    logic seen_masked;
+    logic seen_ready;
+    seen_masked = 1'b0;
+    seen_ready = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      choice[b] = candidates[b] && !seen;
-      seen = seen || candidates[b];
+      first_masked[b] = masked[b] && !seen_masked;
+      first_ready[b] = queue_ready[b] && !seen_ready;
+      seen_masked = seen_masked || masked[b];
+      seen_ready = seen_ready || queue_ready[b];
     end
+    choice = (masked != '0) ? first_masked : first_ready;
   end
 
   assign pop = need ? choice : '0;
@@ -76,9 +82,10 @@ module rxb_alloc
       if (need) begin
         spare_valid <= (queue_ready != '0);
       end
+      // the banks above the one taken come first next time
       if (pop != '0) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-          turn_q[b] <= (b > int'(choice_bank));
+          turn_q[b] <= ((choice & NUM_BANKS'((1 << b) - 1)) != '0);
         end
       end
     end

@@ -110,10 +110,23 @@ module rxb_core
   logic [NUM_VC-1:0] ready_q;
   logic [NUM_VC-1:0] late_q;
   logic [NUM_VC-1:0] fresh_q;
+  logic [NUM_VC-1:0] use_read_q;
   slot_t candidate_q [NUM_VC];
   slot_t fresh_next_q [NUM_VC];
+  slot_t candidate_slot [NUM_VC];
+  logic [NUM_BANKS-1:0] candidate_bank [NUM_VC];
+
+  // pointer returns by chain
+  logic [NUM_PORTS-1:0] chain_port [NUM_CHAINS];
+  logic [NUM_PORTS-1:0] chain_bank_port [NUM_CHAINS];
+  logic [NUM_CHAINS-1:0] chain_arriving;
+  logic [NUM_CHAINS-1:0] chain_bad;
   logic [NUM_CHAINS-1:0] chain_returning;
+  logic [NUM_CHAINS-1:0] chain_load;
   slot_t chain_value [NUM_CHAINS];
+  slot_t read_slot_base [NUM_CHAINS];
+  slot_t vc_returned [NUM_VC];
+  logic [NUM_VC-1:0] vc_returned_err;
 
   // in-flight records
   logic [7:0] stage_valid [NUM_PORTS];
@@ -140,7 +153,6 @@ module rxb_core
   logic [NUM_PORTS-1:0] ret_current;
   slot_t returned [NUM_PORTS];
   logic [NUM_PORTS-1:0] returned_err;
-  slot_t ret_value [NUM_PORTS];
 
   // port choice
   logic [NUM_VC-1:0] requesting;
@@ -163,10 +175,19 @@ module rxb_core
   logic [NUM_BANKS-1:0] pick_bank_onehot [NUM_PORTS];
   logic [NUM_BANKS-1:0] write_bank_onehot;
   logic [NUM_BANKS-1:0] booked_now;
+  logic [NUM_BANKS-1:0] blocked [NUM_PORTS];
+  logic [NUM_BANKS-1:0] early_onehot [NUM_PORTS];
+  logic [2:0] late_bank [NUM_PORTS];
+  logic [NUM_PORTS-1:0] conflict;
+  logic [NUM_BANKS-1:0] index_load;
+  index_t index_value [NUM_BANKS];
+  logic [1:0] bus_value [NUM_BANKS];
   logic [NUM_PORTS-1:0] cancel;
   logic [NUM_PORTS-1:0] lose;
   logic [NUM_PORTS-1:0] win;
   logic [NUM_VC-1:0] issued;
+  logic [NUM_VC-1:0] granted;
+  logic [NUM_VC-1:0] port_win;
 
   // output stages and their registered events
   logic [NUM_PORTS-1:0] arrive_current;
@@ -277,6 +298,7 @@ module rxb_core
       .clk,
       .rst_n,
       .issue_valid(win[k]),
+      .issue_load(pick_valid[k]),
       .issue_vc(pick_vc[k]),
       .issue_chain(pick_chain[k]),
       .issue_epoch(pick_epoch[k]),
@@ -325,31 +347,63 @@ module rxb_core
         end
       end
     end
-    assign ret_value[k] = ret_fresh[k] ? ret_next[k] : returned[k];
   end
 
-  // Return pointers to their chains. An uncorrectable pointer word is not taken: the chain
-  // keeps waiting until a rewind, and its VC stops.
+  // Every read of a VC is on its own port, because a port change waits until the VC has
+  // drained, so each VC takes the bank pointer of that port.
   always_comb begin
-    for (int c = 0; c < NUM_CHAINS; c++) begin
-      chain_returning[c] = 1'b0;
-      chain_value[c] = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      vc_returned[v] = '0;
+      vc_returned_err[v] = 1'b0;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (ret_current[k] && !(returned_err[k] && !ret_fresh[k]) && (stage_vc[k][3] == VC_BITS'(c / 4)) && (ret_chain[k] == 2'(c % 4))) begin
-          chain_returning[c] = 1'b1;
-          chain_value[c] = ret_value[k];
-        end
+        vc_returned[v] = vc_returned[v] | (port_onehot_q[v][k] ? returned[k] : '0);
+        vc_returned_err[v] = vc_returned_err[v] || (port_onehot_q[v][k] && returned_err[k]);
       end
     end
   end
 
+  // Decode the returning port of each chain from the in-flight records alone, so that the
+  // bank pointer reaches the read pointer through one select. An uncorrectable pointer word
+  // is not taken: the chain keeps waiting until a rewind, and its VC stops.
+  always_comb begin
+    for (int c = 0; c < NUM_CHAINS; c++) begin
+      slot_t fresh_value;
+      logic fresh_return;
+      fresh_value = '0;
+      fresh_return = 1'b0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        chain_port[c][k] = ret_current[k] && (stage_vc[k][3] == VC_BITS'(c / 4)) && (ret_chain[k] == 2'(c % 4));
+        chain_bank_port[c][k] = chain_port[c][k] && !ret_fresh[k];
+        fresh_return = fresh_return || (chain_port[c][k] && ret_fresh[k]);
+        fresh_value = fresh_value | ((chain_port[c][k] && ret_fresh[k]) ? ret_next[k] : '0);
+      end
+      chain_value[c] = vc_returned[c / 4];
+      chain_bad[c] = (chain_bank_port[c] != '0) && vc_returned_err[c / 4];
+      chain_arriving[c] = (chain_port[c] != '0);
+      chain_returning[c] = chain_arriving[c] && !chain_bad[c];
+
+      // the rewind wins over a return
+      if (drop_hit[c / 4]) begin
+        read_slot_base[c] = deliver_slot_q[c];
+      end else if (fresh_return) begin
+        read_slot_base[c] = fresh_value;
+      end else begin
+        read_slot_base[c] = read_slot_q[c];
+      end
+      chain_load[c] = !drop_hit[c / 4] && (chain_bank_port[c] != '0) && !chain_bad[c];
+    end
+  end
+
   // Prepare next cycle's candidate of every VC for each outcome of this cycle (stay, one
-  // issue, rewind), so that the issue and the drop only select. Only a pointer returning
-  // next cycle for a waiting chain (a late candidate) is left to the bank pointer register.
+  // issue, rewind), so that the issue and the drop only select. A pointer that returns this
+  // cycle is not copied: the candidate names the chain's read pointer, which holds it next
+  // cycle. A pointer returning next cycle for a waiting chain (a late candidate) is left to
+  // the bank pointer register.
   typedef struct packed {
     logic ready;
     logic late;
     logic fresh;
+    logic use_read;
     slot_t slot;
     slot_t next;
     logic [NUM_BANKS-1:0] bank;
@@ -365,15 +419,10 @@ module rxb_core
     slot_t read_slot;
     chain = CHAIN_BITS'(chain_of(v, read_chain));
 
-    // pointer wait and read slot
-    waiting = !rewind && waiting_q[chain] && !chain_returning[chain];
-    if (rewind) begin
-      read_slot = deliver_slot_q[chain];
-    end else if (chain_returning[chain]) begin
-      read_slot = chain_value[chain];
-    end else begin
-      read_slot = read_slot_q[chain];
-    end
+    // Pointer wait and read slot. A bad pointer word counts as arrived here, because its VC
+    // stops at the same edge and never uses the candidate.
+    waiting = !rewind && waiting_q[chain] && !chain_arriving[chain];
+    read_slot = rewind ? deliver_slot_q[chain] : read_slot_q[chain];
 
     // pointer return next cycle
     bypass = 1'b0;
@@ -390,14 +439,17 @@ module rxb_core
     // fresh read of the chain's newest flit
     result.fresh = 1'b0;
     result.next = '0;
+    result.use_read = !rewind && chain_arriving[chain];
     result.slot = waiting ? bypass_next : read_slot;
     if (alloc_hit[v] && (write_chain_q[v] == read_chain) && (row_of_bank(slot_bank(write_tail_q[v])) != 2'd0) && single) begin
+      result.use_read = 1'b0;
       result.fresh = 1'b1;
       result.slot = write_tail_q[v];
       result.next = spare_slot;
     end
     for (int i = 0; i < RECORD_DEPTH; i++) begin
       if (record_valid_q[i] && (record_chain_q[i] == chain) && (int'(row_of_bank(slot_bank(record_slot_q[i]))) > i + 1) && single) begin
+        result.use_read = 1'b0;
         result.fresh = 1'b1;
         result.slot = record_slot_q[i];
         result.next = record_next_q[i];
@@ -412,37 +464,65 @@ module rxb_core
     return result;
   endfunction
 
+  candidate_t chosen [NUM_VC];
+  logic [NUM_VC-1:0] nonempty_next;
+
+  // The issue selects last, so that a late pick's outcome meets one select.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      candidate_t stay;
+      candidate_t step;
+      candidate_t rewind;
+      candidate_t hold_or_rewind;
+      candidate_t if_issued;
+      logic hold_nonempty;
+      logic issued_nonempty;
+      stay = prepare(v, read_chain_q[v], epoch_q[v], alloc_hit[v] ? avail_single_up[v] : avail_single[v], 1'b0);
+      step = prepare(v, read_chain_next[v], epoch_q[v], alloc_hit[v] ? avail_single[v] : avail_single_down[v], 1'b0);
+      rewind = prepare(v, deliver_chain_q[v], !epoch_q[v], alloc_hit[v] ? held_single_up[v] : held_single[v], 1'b1);
+      hold_or_rewind = drop_hit[v] ? rewind : stay;
+      hold_nonempty = alloc_hit[v] || (drop_hit[v] ? (held_q[v] != '0) : (avail_q[v] != '0));
+      if_issued = (granted[v] && !drop_hit[v]) ? step : hold_or_rewind;
+      issued_nonempty = (granted[v] && !drop_hit[v]) ? (alloc_hit[v] || avail_many[v]) : hold_nonempty;
+      chosen[v] = port_win[v] ? if_issued : hold_or_rewind;
+      nonempty_next[v] = port_win[v] ? issued_nonempty : hold_nonempty;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= '0;
       late_q <= '0;
       fresh_q <= '0;
+      use_read_q <= '0;
       nonempty_q <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
-        candidate_t stay;
-        candidate_t step;
-        candidate_t rewind;
-        candidate_t chosen;
-        stay = prepare(v, read_chain_q[v], epoch_q[v], alloc_hit[v] ? avail_single_up[v] : avail_single[v], 1'b0);
-        step = prepare(v, read_chain_next[v], epoch_q[v], alloc_hit[v] ? avail_single[v] : avail_single_down[v], 1'b0);
-        rewind = prepare(v, deliver_chain_q[v], !epoch_q[v], alloc_hit[v] ? held_single_up[v] : held_single[v], 1'b1);
-        if (drop_hit[v]) begin
-          chosen = rewind;
-          nonempty_q[v] <= alloc_hit[v] || (held_q[v] != '0);
-        end else if (issued[v]) begin
-          chosen = step;
-          nonempty_q[v] <= alloc_hit[v] || avail_many[v];
-        end else begin
-          chosen = stay;
-          nonempty_q[v] <= alloc_hit[v] || (avail_q[v] != '0);
-        end
-        ready_q[v] <= chosen.ready;
-        late_q[v] <= chosen.late;
-        fresh_q[v] <= chosen.fresh;
-        candidate_q[v] <= chosen.slot;
-        fresh_next_q[v] <= chosen.next;
-        candidate_bank_q[v] <= chosen.bank;
+        ready_q[v] <= chosen[v].ready;
+        late_q[v] <= chosen[v].late;
+        fresh_q[v] <= chosen[v].fresh;
+        use_read_q[v] <= chosen[v].use_read;
+        nonempty_q[v] <= nonempty_next[v];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      candidate_q[v] <= chosen[v].slot;
+      fresh_next_q[v] <= chosen[v].next;
+      candidate_bank_q[v] <= chosen[v].bank;
+    end
+  end
+
+  // take the candidate from the chain table where it names the read pointer
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      slot_t pointer;
+      pointer = read_slot_q[chain_of(v, read_chain_q[v])];
+      candidate_slot[v] = use_read_q[v] ? pointer : candidate_q[v];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        candidate_bank[v][b] = use_read_q[v] ? (slot_bank(pointer) == 3'(b)) : candidate_bank_q[v][b];
       end
     end
   end
@@ -480,8 +560,8 @@ module rxb_core
       pick_epoch[k] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
         if (grant[k][v]) begin
-          slot = slot | candidate_q[v];
-          bank_onehot = bank_onehot | candidate_bank_q[v];
+          slot = slot | candidate_slot[v];
+          bank_onehot = bank_onehot | candidate_bank[v];
           late = late | late_q[v];
           pick_next[k] = pick_next[k] | fresh_next_q[v];
           pick_fresh[k] = pick_fresh[k] | fresh_q[v];
@@ -495,10 +575,12 @@ module rxb_core
       // because the error flag arrives too late to cancel it. The VC stops.
       pick_late[k] = late;
       pick_valid[k] = any_request[k] && !hold[k];
+      early_onehot[k] = bank_onehot;
+      late_bank[k] = slot_bank(returned[k]);
       if (late) begin
         pick_slot[k] = returned[k];
         for (int b = 0; b < NUM_BANKS; b++) begin
-          pick_bank_onehot[k][b] = (slot_bank(returned[k]) == 3'(b));
+          pick_bank_onehot[k][b] = (late_bank[k] == 3'(b));
         end
       end else begin
         pick_slot[k] = slot;
@@ -510,29 +592,65 @@ module rxb_core
 
   // Apply the bank rules after the choice, as narrow cancels: a port whose read meets the
   // write, a booked meta SRAM or a port of higher rank in the same bank issues nothing.
+  // Everything but the bank of a late pick is known early, so the late bank meets only a
+  // table of the banks that are closed to its port and the banks of other late picks.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       write_bank_onehot[b] = alloc_valid && (write_bank == 3'(b));
       booked_now[b] = booked_q[b][0];
     end
     for (int k = 0; k < NUM_PORTS; k++) begin
-      cancel[k] = ((pick_bank_onehot[k] & write_bank_onehot) != '0) || (!pick_fresh[k] && ((pick_bank_onehot[k] & booked_now) != '0));
+      logic [NUM_BANKS-1:0] closed;
+      logic [NUM_BANKS-1:0] taken_late;
+      blocked[k] = write_bank_onehot | (pick_fresh[k] ? '0 : booked_now);
+      closed = blocked[k];
+      taken_late = '0;
       lose[k] = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if ((other != k) && (port_rank(2'(other), priority_q) < port_rank(2'(k), priority_q)) && pick_valid[other] && ((pick_bank_onehot[other] & pick_bank_onehot[k]) != '0)) begin
-          lose[k] = 1'b1;
+        if ((other != k) && (port_rank(2'(other), priority_q) < port_rank(2'(k), priority_q)) && pick_valid[other]) begin
+          if (pick_late[other]) begin
+            taken_late = taken_late | pick_bank_onehot[other];
+          end else begin
+            closed = closed | early_onehot[other];
+          end
+          lose[k] = lose[k] || (pick_bank[other] == pick_bank[k]);
         end
       end
-      win[k] = pick_valid[k] && !lose[k] && !cancel[k];
+      cancel[k] = blocked[k][pick_bank[k]];
+      conflict[k] = ((pick_bank_onehot[k] & (closed | taken_late)) != '0);
+      win[k] = pick_valid[k] && !conflict[k];
     end
   end
 
+  // The read index of a bank comes from the port of highest rank that reads it. A cancelled
+  // read loads it too, which is harmless because the command is not valid.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      index_load[b] = 1'b0;
+      index_value[b] = '0;
+      bus_value[b] = '0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        if (pick_valid[k] && pick_bank_onehot[k][b]) begin
+          index_load[b] = 1'b1;
+        end
+        if (pick_valid[k] && pick_bank_onehot[k][b] && !lose[k]) begin
+          index_value[b] = index_value[b] | pick_slot[k][INDEX_BITS-1:0];
+          bus_value[b] = bus_value[b] | 2'(k);
+        end
+      end
+    end
+  end
+
+  // A VC is granted only on its own port, so its issue is the grant and that port's decision.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      issued[v] = 1'b0;
+      granted[v] = 1'b0;
+      port_win[v] = 1'b0;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        issued[v] = issued[v] || (win[k] && grant[k][v]);
+        granted[v] = granted[v] || grant[k][v];
+        port_win[v] = port_win[v] || (port_onehot_q[v][k] && win[k]);
       end
+      issued[v] = granted[v] && port_win[v];
     end
   end
 
@@ -543,28 +661,28 @@ module rxb_core
       rd_cmd_fresh <= '0;
       pr_valid <= '0;
     end else begin
+      // at most one port wins a bank, so the wins are ORed
       for (int b = 0; b < NUM_BANKS; b++) begin
-        rd_cmd_valid[b] <= 1'b0;
-        rd_cmd_fresh[b] <= 1'b0;
-        pr_valid[b] <= 1'b0;
+        logic read;
+        logic fresh;
+        read = 1'b0;
+        fresh = 1'b0;
         for (int k = 0; k < NUM_PORTS; k++) begin
-          if (win[k] && pick_bank_onehot[k][b]) begin
-            rd_cmd_valid[b] <= 1'b1;
-            rd_cmd_fresh[b] <= pick_fresh[k];
-            pr_valid[b] <= !pick_fresh[k];
-          end
+          read = read || (win[k] && pick_bank_onehot[k][b]);
+          fresh = fresh || (win[k] && pick_bank_onehot[k][b] && pick_fresh[k]);
         end
+        rd_cmd_valid[b] <= read;
+        rd_cmd_fresh[b] <= fresh;
+        pr_valid[b] <= read && !fresh;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int k = 0; k < NUM_PORTS; k++) begin
-        if (win[k] && pick_bank_onehot[k][b]) begin
-          rd_cmd_index[b] <= pick_slot[k][INDEX_BITS-1:0];
-          rd_cmd_bus[b] <= 2'(k);
-        end
+      if (index_load[b]) begin
+        rd_cmd_index[b] <= index_value[b];
+        rd_cmd_bus[b] <= bus_value[b];
       end
     end
   end
@@ -669,12 +787,8 @@ module rxb_core
           tail_q[c] <= spare_slot;
         end
 
-        // rewind, or take the returned pointer
-        if (drop_hit[V]) begin
-          read_slot_q[c] <= deliver_slot_q[c];
-        end else if (chain_returning[c]) begin
-          read_slot_q[c] <= chain_value[c];
-        end
+        // take the bank pointer, else rewind, a fresh record's pointer or hold
+        read_slot_q[c] <= chain_load[c] ? chain_value[c] : read_slot_base[c];
 
         if (drop_hit[V]) begin
           waiting_q[c] <= 1'b0;
@@ -963,6 +1077,22 @@ module rxb_core
     assert property (no_write_meeting)
       else $error("port %0d: read issued to bank %0d beside its write", k, pick_bank[k]);
 
+    property return_on_own_port;
+      @(posedge clk) disable iff (!rst_n)
+        stage_valid[k][3] |-> port_onehot_q[stage_vc[k][3]][k];
+    endproperty
+
+    assert property (return_on_own_port)
+      else $error("port %0d: pointer returns for a VC of another port", k);
+
+    property win_keeps_rules;
+      @(posedge clk) disable iff (!rst_n)
+        win[k] == (pick_valid[k] && !lose[k] && !cancel[k]);
+    endproperty
+
+    assert property (win_keeps_rules)
+      else $error("port %0d: issue decision differs from the bank rules", k);
+
     property pointer_read_unbooked;
       @(posedge clk) disable iff (!rst_n)
         win[k] && !pick_fresh[k] |-> !booked_q[pick_bank[k]][0];
@@ -1027,7 +1157,7 @@ module rxb_core
 
     property fresh_slot_matches;
       @(posedge clk) disable iff (!rst_n)
-        fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_q[v]);
+        fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
     endproperty
 
     assert property (fresh_slot_matches)
@@ -1059,11 +1189,19 @@ module rxb_core
 
     property candidate_matches;
       @(posedge clk) disable iff (!rst_n)
-        ready_q[v] && !fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_q[v]);
+        ready_q[v] && !fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
     endproperty
 
     assert property (candidate_matches)
       else $error("VC %0d: candidate slot differs from the read pointer", v);
+
+    property read_pointer_arrived;
+      @(posedge clk) disable iff (!rst_n)
+        use_read_q[v] && !stopped_q[v] |-> !waiting_q[chain_of(v, read_chain_q[v])];
+    endproperty
+
+    assert property (read_pointer_arrived)
+      else $error("VC %0d: candidate names a read pointer that has not arrived", v);
   end
 `endif
 

@@ -6,6 +6,7 @@ module rxb_core_flight
   input  logic rst_n,
 
   input  logic issue_valid,
+  input  logic issue_load,
   input  vc_t issue_vc,
   input  logic [1:0] issue_chain,
   input  logic issue_epoch,
@@ -59,9 +60,10 @@ module rxb_core_flight
     end
   end
 
-  // stage 0 is the issue register
+  // Stage 0 is the issue register. It loads on every pick, issued or not, to keep the late
+  // issue decision off its enables. Only the valid bit follows the decision.
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
+    if (issue_load) begin
       stage_vc[0] <= issue_vc;
       chain_q[0] <= issue_chain;
       epoch_q[0] <= issue_epoch;

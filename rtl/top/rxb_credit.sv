@@ -59,6 +59,8 @@ module rxb_credit
   // per-VC event counts
   logic [NUM_VC-1:0] arrival;
   logic [NUM_VC-1:0][2:0] released;
+  logic [NUM_VC-1:0] arrival_q;
+  logic [NUM_VC-1:0][2:0] released_q;
   logic [NUM_VC-1:0][2:0] returned;
   logic [NUM_VC-1:0] touched;
   logic [15:0] touched_wide;
@@ -148,6 +150,18 @@ module rxb_credit
         returned[v] = returned[v] + 3'(freeing_valid[FREE_DELAY-1][k] && freeing_vc[FREE_DELAY-1][k] == VC_BITS'(v));
       end
       touched[v] = reserve_write[v] || borrow_write[v];
+    end
+  end
+
+  // Register the occupancy events first, to keep the four-accept sum off the adder. The
+  // occupancy is only reported, so its one-cycle lag is safe. The claim does not use it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_q <= '0;
+      released_q <= '0;
+    end else begin
+      arrival_q <= arrival;
+      released_q <= released;
     end
   end
 
@@ -396,7 +410,7 @@ module rxb_credit
           unsent[v] <= unsent[v] + update_grant;
         end
         claim[v] <= claim[v] + ((update_valid && update_vc == VC_BITS'(v)) ? COUNT_BITS'(update_grant) : '0) - COUNT_BITS'(returned[v]);
-        occupancy[v] <= occupancy[v] + COUNT_BITS'(arrival[v]) - COUNT_BITS'(released[v]);
+        occupancy[v] <= occupancy[v] + COUNT_BITS'(arrival_q[v]) - COUNT_BITS'(released_q[v]);
         if (reserve_write[v] && reserve_target[v] <= reserve[v]) begin
           reserve[v] <= reserve_target[v];
           reserve_pending[v] <= 1'b0;

@@ -22,6 +22,8 @@ module rxb_offer_queue
   logic [POINTER_BITS-1:0] read_q;
   logic [POINTER_BITS-1:0] write_q;
   logic [COUNT_BITS_Q-1:0] count_q;
+  logic nonempty_q;
+  logic nonempty_next;
 
   // capture the offer at the spine
   always_ff @(posedge clk) begin
@@ -45,13 +47,19 @@ module rxb_offer_queue
     end
   end
 
+  // Register the non-empty flag from the next count, so that the spare-slot choice starts
+  // at a register rather than behind the count compare.
+  assign nonempty_next = (count_q > COUNT_BITS_Q'(1)) || capture_valid_q || ((count_q == COUNT_BITS_Q'(1)) && !pop);
+
   // advance pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
       write_q <= '0;
       count_q <= '0;
+      nonempty_q <= 1'b0;
     end else begin
+      nonempty_q <= nonempty_next;
       if (capture_valid_q) begin
         write_q <= (write_q == POINTER_BITS'(OFFER_DEPTH - 1)) ? '0 : write_q + 1'b1;
       end
@@ -62,7 +70,7 @@ module rxb_offer_queue
     end
   end
 
-  assign ready = (count_q != '0);
+  assign ready = nonempty_q;
   assign head = entry_q[read_q];
 
 `ifndef SYNTHESIS
@@ -74,6 +82,14 @@ module rxb_offer_queue
 
   assert property (no_overflow)
     else $error("offered slot queue overflow");
+
+  property nonempty_matches;
+    @(posedge clk) disable iff (!rst_n)
+      nonempty_q == (count_q != '0);
+  endproperty
+
+  assert property (nonempty_matches)
+    else $error("offered slot queue flag differs from its count");
 
   property no_underflow;
     @(posedge clk) disable iff (!rst_n)
