@@ -18,7 +18,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
+# Build the tree with leaves of at most 16 registers, so that the dense station rows in the north band
+# still get sharp clock edges at the typical corner
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size 16
 
 # Give each SRAM a leaf buffer of its own beside its clock pin, fed from the net that feeds the leaf
 # buffer of its nearest register, so that the SRAM is clocked at the registers' latency

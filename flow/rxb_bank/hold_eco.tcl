@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair slew and hold, and legalize the new buffers. The bus input wires from the south pins to
-# their buffers in the north band are the longest, and only extraction prices them right.
+# Repair slew and hold, and legalize the new buffers. The bus input wires from the buffers at the
+# south pins up to the stations in the north band are the longest, and only extraction prices them right.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/5_2_hold_in.spef
 foreach hold_corner {SS FF} {

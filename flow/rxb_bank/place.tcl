@@ -23,17 +23,16 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers kept through repair"
 
-# Keep the buffers of the bus ports with their stations in the north band. The placer keeps every
+# Keep the output buffers of the bus with their stations in the north band. The placer keeps every
 # cell that is not in a region's group out of the region, so a free output buffer would be pushed
-# down into the channels. An input buffer left at the south edge would crowd the pins there and
-# take the long wire up to the station as its load.
+# down into the channels. The input buffers stay free beside their south pins, where each drives the
+# long wire up to its station; at the station end the wire from the pin alone would miss the slew limit.
 set grouped 0
 foreach bterm [$block getBTerms] {
-  if {![string match rb* [$bterm getName]]} continue
+  if {![string match rbn_* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
-    set pin [expr {[string match rbn_* [$bterm getName]] ? "A" : "Y"}]
-    foreach neighbour [[[$buffer findITerm $pin] getNet] getITerms] {
+    foreach neighbour [[[$buffer findITerm A] getNet] getITerms] {
       set group [[$neighbour getInst] getGroup]
       if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
         $group addInst $buffer
@@ -42,7 +41,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "place: $grouped bus port buffers kept with their stations"
+puts "place: $grouped bus output buffers kept with their stations"
 
 # Repair slew, load and fan-out, scan_en included
 repair_design
