@@ -34,3 +34,35 @@ Flow figures of the final database (slow corner, extracted): WNS +8.7 ps, TNS 0,
 
 The timer of the place-and-route tool reads extracted wires only through a written and re-read SPEF, so the
 figures and views of this flow made before that change had no wire load.
+
+Second round
+------------
+
+Both remaining layout items had one cause. Grouping every bus port buffer with its station had moved the
+2,084 ``rbs_*`` input buffers into the north band, at the far end of the 105 um wire from their south pins,
+and filled the rows among the stations, so the clock tree's leaf buffers found no room there and each drove up
+to 64 clock pins from further away. Only the ``rbn_*`` output buffers are grouped now, and the clock tree builds
+leaves of at most 16 registers.
+
+.. table:: Partition before and after (slow corner; final row extracted)
+
+   ==============================  ====================  ====================
+   Figure                          Before                After
+   ==============================  ====================  ====================
+   final WNS / TNS                 +8.7 ps / 0           +10.1 ps / 0
+   final hold                      +26.3 ps              +33.8 ps
+   global route over capacity      3,114 tracks          112 tracks
+   placement wire length           580,549 um            448,310 um
+   hold buffers                    3,096                 2,629
+   worst clock-pin slew, typical   63.9 ps (flow)        46.3 ps (flow)
+   cell area                       10,259 um2            10,201 um2
+   ==============================  ====================  ====================
+
+``signoff run signoff/rxb_bank.toml --only timing,layout,decks`` on the new layout::
+
+    PASS  lvs 7/7   PASS  grid 7/7   PASS  placement 4/4   PASS  routing 6/6
+    PASS  macros 11/11   PASS  parasitics 3/3   PASS  electrical 13/13   PASS  corners 11/11
+    PASS  slack 36/36   PASS  power 3/3   PASS  ir 2/2   PASS  drc 3/3
+
+Antenna is not applicable, since the kit has no antenna rules. The clock check was still running when this
+record was written.

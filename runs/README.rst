@@ -17,6 +17,7 @@ runs that decided something are in this folder, named by date and subject.
    rxb_bank     south band 19.98 um                    detailed route   +37.4       0           +15.1      832 (free tracks)            1,724   9,941        2026-12-20-bank-congestion
    rxb_bank     all bus pins on M5                     detailed route   +8.8        0           +11.4      545 (free tracks)            2       9,796        2026-12-20-bank-congestion
    rxb_bank     hold stage, extracted wires            final            +8.7        0           +26.3      164 to 3,114 (free tracks)   0       10,259       2026-12-20-bank-signoff
+   rxb_bank     input buffers at south pins, leaves    final            +10.1       0           +33.8      112 (free tracks)            0       10,201       2026-12-20-bank-signoff
    rxb_top      run 2, first full pass                 global route     -127        -233,000    +14        none over real capacity      --      9,330        2026-12-20-top-first-pass
    rxb_top      run 3, partitions on tracks            global route     -150        -162,000    +16        none over real capacity      --      10,627       2026-12-20-top-first-pass
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
