@@ -4,6 +4,8 @@ module rxb_alloc
 (
   input  logic clk,
   input  logic rst_n,
+  // port reset for the queues' checks
+  input  logic port_rst_n,
 
   input  logic [NUM_BANKS-1:0] fs_offer_valid,
   input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] fs_offer_index,
@@ -29,6 +31,7 @@ module rxb_alloc
     rxb_offer_queue u_queue (
       .clk,
       .rst_n,
+      .port_rst_n,
       .offer_valid(fs_offer_valid[b]),
       .offer_index(fs_offer_index[b]),
       .pop(pop[b]),

@@ -4,6 +4,8 @@ module rxb_core
 (
   input  logic clk,
   input  logic rst_n,
+  // Checks also wait for the port reset, since a random start can leave the synchronized reset high at the first edge.
+  input  logic port_rst_n,
   input  logic window,
 
   input  logic alloc_valid,
@@ -243,6 +245,7 @@ module rxb_core
   rxb_alloc u_alloc (
     .clk,
     .rst_n,
+    .port_rst_n,
     .fs_offer_valid,
     .fs_offer_index,
     .fs_take,
@@ -254,7 +257,7 @@ module rxb_core
 `ifndef SYNTHESIS
   // allocation never finds no spare slot
   property spare_present;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       alloc_valid |-> spare_valid;
   endproperty
 
@@ -1038,7 +1041,7 @@ module rxb_core
   // the read buses carry exactly the recorded reads
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_port
     property north_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         north_valid[k] == stage_valid[k][7];
     endproperty
 
@@ -1046,7 +1049,7 @@ module rxb_core
       else $error("port %0d: north_valid does not match the in-flight record", k);
 
     property north_vc_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         north_valid[k] |-> (north_vc[k] == stage_vc[k][7]);
     endproperty
 
@@ -1054,7 +1057,7 @@ module rxb_core
       else $error("port %0d: north_vc does not match the in-flight record", k);
 
     property pointer_present;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         stage_valid[k][3] && !ret_fresh[k] |-> ptr_valid[slot_bank(ret_slot[k])];
     endproperty
 
@@ -1062,7 +1065,7 @@ module rxb_core
       else $error("port %0d: pointer register not loaded at stage 3", k);
 
     property in_order;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         arrive_current[k] |-> (arrive_chain[k] == arrive_expected[k]);
     endproperty
 
@@ -1070,7 +1073,7 @@ module rxb_core
       else $error("port %0d: current arrival out of chain order", k);
 
     property no_write_meeting;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         win[k] |-> !(alloc_valid && (write_bank == pick_bank[k]));
     endproperty
 
@@ -1078,7 +1081,7 @@ module rxb_core
       else $error("port %0d: read issued to bank %0d beside its write", k, pick_bank[k]);
 
     property return_on_own_port;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         stage_valid[k][3] |-> port_onehot_q[stage_vc[k][3]][k];
     endproperty
 
@@ -1086,7 +1089,7 @@ module rxb_core
       else $error("port %0d: pointer returns for a VC of another port", k);
 
     property win_keeps_rules;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         win[k] == (pick_valid[k] && !lose[k] && !cancel[k]);
     endproperty
 
@@ -1094,7 +1097,7 @@ module rxb_core
       else $error("port %0d: issue decision differs from the bank rules", k);
 
     property pointer_read_unbooked;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         win[k] && !pick_fresh[k] |-> !booked_q[pick_bank[k]][0];
     endproperty
 
@@ -1105,7 +1108,7 @@ module rxb_core
   // a registered drop names the oldest chain not taken
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check_drop
     property drop_chain_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         drop_q[k] |-> (drop_chain_q[k] == deliver_chain_q[int'(drop_vc_q[k])]);
     endproperty
 
@@ -1127,7 +1130,7 @@ module rxb_core
     end
 
     property single_read;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         reads <= 3'd1;
     endproperty
 
@@ -1137,7 +1140,7 @@ module rxb_core
     if (b >= 2) begin : g_booking
       localparam int ROW = b / 2;
       property single_booking;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !port_rst_n)
           book_now |-> !(((ROW < 3) ? booked_q[b][ROW] : 1'b0));
       endproperty
 
@@ -1148,7 +1151,7 @@ module rxb_core
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_check_vc
     property nonempty_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         nonempty_q[v] == (avail_q[v] != '0);
     endproperty
 
@@ -1156,7 +1159,7 @@ module rxb_core
       else $error("VC %0d: prepared nonempty flag differs from the count", v);
 
     property fresh_slot_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
     endproperty
 
@@ -1164,7 +1167,7 @@ module rxb_core
       else $error("VC %0d: fresh read slot differs from the read pointer", v);
 
     property take_or_rewind;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         !(take_hit[v] && drop_hit[v]);
     endproperty
 
@@ -1172,7 +1175,7 @@ module rxb_core
       else $error("VC %0d: take and rewind in one cycle", v);
 
     property write_tail_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         write_tail_q[v] == tail_q[chain_of(v, write_chain_q[v])];
     endproperty
 
@@ -1180,7 +1183,7 @@ module rxb_core
       else $error("VC %0d: write tail copy differs from the chain table", v);
 
     property stopped_silent;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         stopped_q[v] |-> !issued[v];
     endproperty
 
@@ -1188,7 +1191,7 @@ module rxb_core
       else $error("VC %0d: read issued after the VC stopped", v);
 
     property candidate_matches;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         ready_q[v] && !fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
     endproperty
 
@@ -1196,7 +1199,7 @@ module rxb_core
       else $error("VC %0d: candidate slot differs from the read pointer", v);
 
     property read_pointer_arrived;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         use_read_q[v] && !stopped_q[v] |-> !waiting_q[chain_of(v, read_chain_q[v])];
     endproperty
 

@@ -4,6 +4,8 @@ module rxb_credit
 (
   input  logic clk,
   input  logic rst_n,
+  // Checks also wait for the port reset, since a random start can leave the synchronized reset high at the first edge.
+  input  logic port_rst_n,
   input  logic window,
 
   input  logic ingress_valid,
@@ -446,7 +448,7 @@ module rxb_credit
 
   // check the pool claim
   property usage_within_pool;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       usage_check <= (WIDE_BITS+4)'(USABLE);
   endproperty
   assert property (usage_within_pool)
@@ -454,7 +456,7 @@ module rxb_credit
 
   // check frees against releases
   property freed_matches_release;
-    @(posedge clk) disable iff (!rst_n || window)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n || window)
       freed_check == returned_check;
   endproperty
   assert property (freed_matches_release)
@@ -463,7 +465,7 @@ module rxb_credit
   // check the credit window
   for (genvar v = 0; v < NUM_VC; v++) begin : g_window_check
     property window_kept;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !port_rst_n)
         granted[v] + unsent[v] <= WINDOW_CREDITS;
     endproperty
     assert property (window_kept)

@@ -4,6 +4,8 @@ module rxb_offer_queue
 (
   input  logic clk,
   input  logic rst_n,
+  // Checks also wait for the port reset, since a random start can leave the synchronized reset high at the first edge.
+  input  logic port_rst_n,
 
   input  logic offer_valid,
   input  index_t offer_index,
@@ -76,7 +78,7 @@ module rxb_offer_queue
 `ifndef SYNTHESIS
   // the bank never offers past the queue depth
   property no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       capture_valid_q && !pop |-> count_q < COUNT_BITS_Q'(OFFER_DEPTH);
   endproperty
 
@@ -84,7 +86,7 @@ module rxb_offer_queue
     else $error("offered slot queue overflow");
 
   property nonempty_matches;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       nonempty_q == (count_q != '0);
   endproperty
 
@@ -92,7 +94,7 @@ module rxb_offer_queue
     else $error("offered slot queue flag differs from its count");
 
   property no_underflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       pop |-> ready;
   endproperty
 

@@ -173,6 +173,7 @@ module rxb_top
   rxb_credit u_credit (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .port_rst_n(rst_n),
     .window(window),
     .ingress_valid(ingress_valid),
     .ingress_vc(ingress_vc),
@@ -224,6 +225,7 @@ module rxb_top
   rxb_core u_core (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .port_rst_n(rst_n),
     .window(window),
     .alloc_valid(ingress_accept),
     .alloc_vc(ingress_vc),

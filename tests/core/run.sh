@@ -4,7 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 num_vc=${NUM_VC:-8}
 seed=${SEED:-1}
-out=${OUT:-$root/build/h_core/sim_$num_vc}
+out=${OUT:-$root/build/tests/core/sim_$num_vc}
 mkdir -p "$out"
 echo "building core testbench, NUM_VC $num_vc"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \

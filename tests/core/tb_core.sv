@@ -6,6 +6,8 @@ module tb_core;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic port_rst_n;
+  assign port_rst_n = rst_n;
   logic window = 1'b1;
 
   logic alloc_valid;
