@@ -131,12 +131,13 @@ picture: $(BUILD)/3_3_place.done
 	  $(VIEWER_RUN) scripts/picture.tcl
 
 # GDS of the final layout, merged by KLayout. Its technology file is written at run time with full
-# LEF paths, because KLayout reads them relative to the DEF and would drop the vias. The top takes in
-# the partition's own GDS.
+# LEF paths, because KLayout reads them relative to the DEF and would drop the vias, and it reads no
+# other LEF from the DEF's folder, where the top keeps its run-time copy of the partition abstract. The
+# top takes in the partition's own GDS.
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 GDS_LEFS := $(SYNTH_LEFS) $(abspath $(VIEW_LEFS_$(LEVEL)))
 $(BUILD)/6_final.gds: $(BUILD)/6_final.done $(VIEW_GDS_$(LEVEL))
-	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	sed 's#<lef-files>.*</lef-files>#<read-lef-with-def>false</read-lef-with-def>$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(LEVEL) \
 	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS) $(VIEW_GDS_$(LEVEL))" -rd seal_file= -rd layer_map= \

@@ -50,22 +50,37 @@ read_verilog [need $top_out/layout/final.v]
 link_design rxb_top
 
 # Annotate the top and every partition copy
-set banks [get_cells -quiet u_bank*]
+set banks [get_cells -quiet -filter "ref_name == rxb_bank" *]
 if {[llength $banks] != 8} {
   fail "expected eight partitions, found [llength $banks]"
 }
 read_spef [need $top_out/parasitics/$corner.spef]
-foreach bank [lsort [get_full_name $banks]] {
+foreach bank [lsort [lmap cell $banks {get_full_name $cell}]] {
   read_spef -path $bank [need $bank_out/parasitics/$corner.spef]
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially unannotated drivers} $annotation \
+        -> missing listed partial]} {
   fail "unreadable parasitic annotation report"
 }
-if {$missing > 0 || $partial > 0} {
-  fail "$missing drivers without parasitics and $partial only partly annotated"
+
+# Count only the drivers with loads. An adder's unused carry or an SRAM's unused read bit drives a net
+# that the extraction leaves out, and no path runs through it.
+set loaded 0
+foreach name [split [string trim $listed] \n] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {![llength $pin]} {
+    fail "unannotated driver [string trim $name] not found"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads]} {
+    incr loaded
+    puts "unannotated driver with loads: [get_full_name $pin]"
+  }
+}
+puts "parasitics: $missing unannotated drivers, $loaded of them with loads; $partial partly annotated"
+if {$loaded > 0 || $partial > 0} {
+  fail "$loaded loaded drivers without parasitics and $partial only partly annotated"
 }
 
 # Read the top's constraints with a built tree

@@ -81,10 +81,10 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties the scan ports off; the sixteen chains through the partitions and the top's own flops are made in layout"
+reason = "the RTL ties the scan ports and the partitions' scan inputs off; the sixteen chains through the partitions and the top's own flops are made in layout, and a partition reads its scan inputs only while scan_en is high"
 
 [[crossing]]
 scheme = "reset"

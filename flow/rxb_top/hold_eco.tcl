@@ -33,22 +33,33 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
+# Report hold at each corner and setup at the slow one
+proc report_hold_corners {} {
+  foreach hold_corner {SS FF} {
+    report_checks -path_delay min -corner $hold_corner -format end -group_path_count 1 >> $::reports/5_2_hold.txt
+  }
+  report_checks -path_delay max -corner SS -format end -group_path_count 1 >> $::reports/5_2_hold.txt
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
 # Extract and repair hold at both corners
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/5_2_hold_in.spef
 foreach hold_corner {SS FF} {
   read_spef -corner $hold_corner $results/5_2_hold_in.spef
 }
-report_worst_slack -min -corner SS > $reports/5_2_hold.txt
-report_worst_slack -min -corner FF >> $reports/5_2_hold.txt
-report_worst_slack -max -corner SS >> $reports/5_2_hold.txt
+set hold_report [open $reports/5_2_hold.txt w]
+puts $hold_report "before repair"
+close $hold_report
+report_hold_corners
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-report_worst_slack -min -corner SS >> $reports/5_2_hold.txt
-report_worst_slack -min -corner FF >> $reports/5_2_hold.txt
-report_worst_slack -max -corner SS >> $reports/5_2_hold.txt
-report_tns >> $reports/5_2_hold.txt
+set hold_report [open $reports/5_2_hold.txt a]
+puts $hold_report "after repair"
+close $hold_report
+report_hold_corners
 
 # Take the wires off every net of a new or moved cell, and route those nets again
 set touched {}

@@ -46,7 +46,7 @@ set sdc_file $::env(SDC_FILE)
 
 # Floorplan, in um
 set south_end 30.0
-set north_end 40.0
+set north_end 70.0
 set channel_width 10.0
 set channel_limit 12.0
 set spine_width 40.0
