@@ -62,3 +62,32 @@ partition part ahead of its top flops would end them in the spine.
 
 Not checked here: the whole sign-off of this layout (recorded separately once it ends), flat timing across
 both levels, and the layout of the final RTL.
+
+Run 5: the committed RTL
+------------------------
+
+The same flow ran from synthesis to the final stage on the RTL of commit 433596b (the scheduler's second
+timing round and the assertion change), in its own build folder, with the same partition views. Synthesis
+gave 44,790 cells and 11,453 registers.
+
+.. table:: Run 4 (RTL snapshot) against run 5 (commit 433596b), slow corner unless noted
+
+   ==================================  ==================  ==================
+   Figure                              Run 4               Run 5
+   ==================================  ==================  ==================
+   placement WNS                       -399 ps             -225 ps
+   clock tree WNS                      -89 ps              -158 ps
+   global route and repair WNS         -139 ps             -66 ps
+   final WNS, extracted                -113 ps             -89 ps
+   final TNS, extracted                -153 ns             -25.3 ns
+   hold after the hold stage, SS / FF  +24.4 / +4.1 ps     +32.3 / +10.4 ps
+   detailed route violations           0                   0
+   partition clock-pin spread          13.9 ps             8.8 ps
+   top registers to partitions         -3.4 ps             -0.8 ps
+   port registers from their mean      9.4 ps              5.9 ps
+   ==================================  ==================  ==================
+
+The worst final paths still run from the partitions' ``ptr_next`` into the scheduler's next candidate and
+fresh-pointer registers (-89 ps from ``u_bank1``). The TNS fell by a factor of six, most of it on the consumer
+ready paths and the pointer paths. The sign-off run of the top was started on run 4's layout and has not been
+repeated on run 5's.

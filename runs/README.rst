@@ -21,6 +21,7 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 2, first full pass                 global route     -127        -233,000    +14        none over real capacity      --      9,330        2026-12-20-top-first-pass
    rxb_top      run 3, partitions on tracks            global route     -150        -162,000    +16        none over real capacity      --      10,627       2026-12-20-top-first-pass
    rxb_top      run 4, north end 70 um                 final            -113        -153,000    +25        13 edges (free tracks)       0       10,010       2026-12-20-top-routed
+   rxb_top      run 5, committed RTL 433596b           final            -89         -25,343     +32        --                           0       --           2026-12-20-top-routed
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition.
