@@ -75,8 +75,8 @@ gave 44,790 cells and 11,453 registers.
    ==================================  ==================  ==================
    Figure                              Run 4               Run 5
    ==================================  ==================  ==================
-   placement WNS                       -399 ps             -225 ps
-   clock tree WNS                      -89 ps              -158 ps
+   placement WNS                       -399 ps             -158 ps
+   clock tree WNS                      -89 ps              -95 ps
    global route and repair WNS         -139 ps             -66 ps
    final WNS, extracted                -113 ps             -89 ps
    final TNS, extracted                -153 ns             -25.3 ns
@@ -91,3 +91,13 @@ The worst final paths still run from the partitions' ``ptr_next`` into the sched
 fresh-pointer registers (-89 ps from ``u_bank1``). The TNS fell by a factor of six, most of it on the consumer
 ready paths and the pointer paths. The sign-off run of the top was started on run 4's layout and has not been
 repeated on run 5's.
+
+Run 6: a synthesis-only target on the returned pointers, stopped
+----------------------------------------------------------------
+
+Synthesis sees the partitions' ``ptr_next`` about 135 ps after an ideal clock edge, while the routed top
+sees it about 355 ps after the capture reference, so synthesis builds those paths for area. Run 6 added a
+synthesis-only ``set_max_delay 600`` through those pins. Synthesis grew to 47,938 cells (from 44,790) and
+missed its own estimate by 34 ps, and the layout got worse: -219 ps after placement against run 5's -158 ps,
+-91 ps after the clock tree against -95 ps, and -187 ps after global-route repair against -66 ps. The run was stopped before detailed routing and the target dropped; the pointer
+paths need the RTL change that registers the late issue decision.
