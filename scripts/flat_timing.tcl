@@ -66,8 +66,12 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially unanno
 
 # Count only the drivers with loads. An adder's unused carry or an SRAM's unused read bit drives a net
 # that the extraction leaves out, and no path runs through it.
+set names [split [string trim $listed] \n]
+if {[llength $names] != $missing} {
+  fail "the annotation report lists [llength $names] of $missing unannotated drivers"
+}
 set loaded 0
-foreach name [split [string trim $listed] \n] {
+foreach name $names {
   set pin [get_pins -quiet [string trim $name]]
   if {![llength $pin]} {
     fail "unannotated driver [string trim $name] not found"
