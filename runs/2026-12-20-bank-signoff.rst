@@ -64,5 +64,20 @@ leaves of at most 16 registers.
     PASS  macros 11/11   PASS  parasitics 3/3   PASS  electrical 13/13   PASS  corners 11/11
     PASS  slack 36/36   PASS  power 3/3   PASS  ir 2/2   PASS  drc 3/3
 
-Antenna is not applicable, since the kit has no antenna rules. The clock check was still running when this
-record was written.
+Antenna is not applicable, since the kit has no antenna rules.
+
+Whole run on the final layout
+-----------------------------
+
+``signoff run signoff/rxb_bank.toml --record`` on the final layout, with the RTL and bench of commit 433596b,
+took 59 minutes, most of it the single-threaded timing audit of each mode::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rxb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The gate-level runs pass since the top's assertions wait for the port reset. The run wrote its 22 figures to
+``runs/signoff.csv``.
