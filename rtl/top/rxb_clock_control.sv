@@ -45,9 +45,15 @@ module rxb_clock_control
     end
   end
 
-  // stage each partition reset on the free-running clock
-  always_ff @(posedge clk) begin
-    bank_rst_n <= {NUM_BANKS{rst_sync_n}};
+  // Stage each partition reset on the free-running clock. The port reset clears the stage at once,
+  // as it clears the synchronizer, so a partition is in reset from the port reset's first instant
+  // and leaves it one edge after the synchronized release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_rst_n <= '0;
+    end else begin
+      bank_rst_n <= {NUM_BANKS{rst_sync_n}};
+    end
   end
 
   // hold each gate open after the window and after traffic

@@ -72,14 +72,20 @@ module rxb_core
   slot_t tail_q [NUM_CHAINS];
   slot_t read_slot_q [NUM_CHAINS];
   slot_t deliver_slot_q [NUM_CHAINS];
-  logic [NUM_CHAINS-1:0] waiting_q;
+  logic [NUM_CHAINS-1:0] waiting_now;
+  logic [NUM_CHAINS-1:0] waiting_won_q;
+  logic [NUM_CHAINS-1:0] waiting_held_q;
 
   // per VC state
   logic [1:0] write_chain_q [NUM_VC];
   slot_t write_tail_q [NUM_VC];
-  logic [1:0] read_chain_q [NUM_VC];
+  logic [1:0] read_chain_now [NUM_VC];
+  logic [1:0] read_chain_won_q [NUM_VC];
+  logic [1:0] read_chain_held_q [NUM_VC];
   logic [1:0] deliver_chain_q [NUM_VC];
-  logic [COUNT_BITS-1:0] avail_q [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_now [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_won_q [NUM_VC];
+  logic [COUNT_BITS-1:0] avail_held_q [NUM_VC];
   logic [COUNT_BITS-1:0] held_q [NUM_VC];
   logic [NUM_VC-1:0] epoch_q;
   logic [NUM_VC-1:0] stopped_q;
@@ -97,7 +103,10 @@ module rxb_core
   logic [2:0] booked_q [NUM_BANKS];
 
   // port state
-  logic [NUM_VC-1:0] turn_q [NUM_PORTS];
+  logic [NUM_VC-1:0] turn_now [NUM_PORTS];
+  logic [NUM_VC-1:0] turn_won_q [NUM_PORTS];
+  logic [NUM_VC-1:0] turn_held_q [NUM_PORTS];
+  logic [NUM_PORTS-1:0] port_won_q;
   logic [1:0] priority_q;
 
   // allocation
@@ -108,13 +117,18 @@ module rxb_core
   logic [2:0] write_bank;
   logic [NUM_VC-1:0] alloc_hit;
 
-  // candidate of each VC, registered from the next state
-  logic [NUM_VC-1:0] ready_q;
-  logic [NUM_VC-1:0] late_q;
-  logic [NUM_VC-1:0] fresh_q;
-  logic [NUM_VC-1:0] use_read_q;
-  slot_t candidate_q [NUM_VC];
-  slot_t fresh_next_q [NUM_VC];
+  // Each VC's state that the issue changes is kept as two registered outcomes, one for a won
+  // port decision and one for a lost or idle one, and won_q selects between them a cycle later.
+  // The late pointer's bank then reaches only the decision registers and the issue register.
+  logic [NUM_VC-1:0] won_q;
+
+  // candidate of each VC, selected from the two registered outcomes
+  logic [NUM_VC-1:0] cur_ready;
+  logic [NUM_VC-1:0] cur_late;
+  logic [NUM_VC-1:0] cur_fresh;
+  logic [NUM_VC-1:0] cur_use_read;
+  slot_t cur_slot [NUM_VC];
+  slot_t cur_next [NUM_VC];
   slot_t candidate_slot [NUM_VC];
   logic [NUM_BANKS-1:0] candidate_bank [NUM_VC];
 
@@ -162,7 +176,7 @@ module rxb_core
   logic [NUM_VC-1:0] grant [NUM_PORTS];
   logic [NUM_PORTS-1:0] any_request;
   logic [NUM_PORTS-1:0] port_onehot_q [NUM_VC];
-  logic [NUM_BANKS-1:0] candidate_bank_q [NUM_VC];
+  logic [NUM_BANKS-1:0] cur_bank [NUM_VC];
 
   // picks and issue
   logic [NUM_PORTS-1:0] pick_valid;
@@ -223,7 +237,7 @@ module rxb_core
   logic [COUNT_BITS-1:0] avail_up [NUM_VC];
   logic [COUNT_BITS-1:0] avail_down [NUM_VC];
   logic [1:0] read_chain_next [NUM_VC];
-  logic [NUM_VC-1:0] nonempty_q;
+  logic [NUM_VC-1:0] cur_nonempty;
   logic [NUM_VC-1:0] avail_many;
   logic [NUM_VC-1:0] avail_single;
   logic [NUM_VC-1:0] avail_single_up;
@@ -424,7 +438,7 @@ module rxb_core
 
     // Pointer wait and read slot. A bad pointer word counts as arrived here, because its VC
     // stops at the same edge and never uses the candidate.
-    waiting = !rewind && waiting_q[chain] && !chain_arriving[chain];
+    waiting = !rewind && waiting_now[chain] && !chain_arriving[chain];
     read_slot = rewind ? deliver_slot_q[chain] : read_slot_q[chain];
 
     // pointer return next cycle
@@ -467,54 +481,103 @@ module rxb_core
     return result;
   endfunction
 
-  candidate_t chosen [NUM_VC];
-  logic [NUM_VC-1:0] nonempty_next;
+  candidate_t if_issued [NUM_VC];
+  candidate_t hold_or_rewind [NUM_VC];
+  logic [NUM_VC-1:0] issued_nonempty;
+  logic [NUM_VC-1:0] hold_nonempty;
 
-  // The issue selects last, so that a late pick's outcome meets one select.
+  // Both outcomes of the port's decision: the issue only selects between them a cycle later.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       candidate_t stay;
       candidate_t step;
       candidate_t rewind;
-      candidate_t hold_or_rewind;
-      candidate_t if_issued;
-      logic hold_nonempty;
-      logic issued_nonempty;
-      stay = prepare(v, read_chain_q[v], epoch_q[v], alloc_hit[v] ? avail_single_up[v] : avail_single[v], 1'b0);
+      stay = prepare(v, read_chain_now[v], epoch_q[v], alloc_hit[v] ? avail_single_up[v] : avail_single[v], 1'b0);
       step = prepare(v, read_chain_next[v], epoch_q[v], alloc_hit[v] ? avail_single[v] : avail_single_down[v], 1'b0);
       rewind = prepare(v, deliver_chain_q[v], !epoch_q[v], alloc_hit[v] ? held_single_up[v] : held_single[v], 1'b1);
-      hold_or_rewind = drop_hit[v] ? rewind : stay;
-      hold_nonempty = alloc_hit[v] || (drop_hit[v] ? (held_q[v] != '0) : (avail_q[v] != '0));
-      if_issued = (granted[v] && !drop_hit[v]) ? step : hold_or_rewind;
-      issued_nonempty = (granted[v] && !drop_hit[v]) ? (alloc_hit[v] || avail_many[v]) : hold_nonempty;
-      chosen[v] = port_win[v] ? if_issued : hold_or_rewind;
-      nonempty_next[v] = port_win[v] ? issued_nonempty : hold_nonempty;
+      hold_or_rewind[v] = drop_hit[v] ? rewind : stay;
+      hold_nonempty[v] = alloc_hit[v] || (drop_hit[v] ? (held_q[v] != '0) : (avail_now[v] != '0));
+      if_issued[v] = (granted[v] && !drop_hit[v]) ? step : hold_or_rewind[v];
+      issued_nonempty[v] = (granted[v] && !drop_hit[v]) ? (alloc_hit[v] || avail_many[v]) : hold_nonempty[v];
     end
   end
 
+  // Register both outcomes of the port's decision, and the decision itself, so that the late
+  // pointer's bank reaches only the decision register; the next cycle selects the outcome.
+  candidate_t won_cand_q [NUM_VC];
+  candidate_t held_cand_q [NUM_VC];
+  logic [NUM_VC-1:0] won_nonempty_q;
+  logic [NUM_VC-1:0] held_nonempty_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= '0;
-      late_q <= '0;
-      fresh_q <= '0;
-      use_read_q <= '0;
-      nonempty_q <= '0;
-    end else begin
+      won_q <= '0;
+      won_nonempty_q <= '0;
+      held_nonempty_q <= '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        ready_q[v] <= chosen[v].ready;
-        late_q[v] <= chosen[v].late;
-        fresh_q[v] <= chosen[v].fresh;
-        use_read_q[v] <= chosen[v].use_read;
-        nonempty_q[v] <= nonempty_next[v];
+        won_cand_q[v].ready <= 1'b0;
+        won_cand_q[v].late <= 1'b0;
+        won_cand_q[v].fresh <= 1'b0;
+        won_cand_q[v].use_read <= 1'b0;
+        held_cand_q[v].ready <= 1'b0;
+        held_cand_q[v].late <= 1'b0;
+        held_cand_q[v].fresh <= 1'b0;
+        held_cand_q[v].use_read <= 1'b0;
+      end
+    end else begin
+      won_q <= port_win;
+      won_nonempty_q <= issued_nonempty;
+      held_nonempty_q <= hold_nonempty;
+      for (int v = 0; v < NUM_VC; v++) begin
+        won_cand_q[v].ready <= if_issued[v].ready;
+        won_cand_q[v].late <= if_issued[v].late;
+        won_cand_q[v].fresh <= if_issued[v].fresh;
+        won_cand_q[v].use_read <= if_issued[v].use_read;
+        held_cand_q[v].ready <= hold_or_rewind[v].ready;
+        held_cand_q[v].late <= hold_or_rewind[v].late;
+        held_cand_q[v].fresh <= hold_or_rewind[v].fresh;
+        held_cand_q[v].use_read <= hold_or_rewind[v].use_read;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VC; v++) begin
-      candidate_q[v] <= chosen[v].slot;
-      fresh_next_q[v] <= chosen[v].next;
-      candidate_bank_q[v] <= chosen[v].bank;
+      won_cand_q[v].slot <= if_issued[v].slot;
+      won_cand_q[v].next <= if_issued[v].next;
+      won_cand_q[v].bank <= if_issued[v].bank;
+      held_cand_q[v].slot <= hold_or_rewind[v].slot;
+      held_cand_q[v].next <= hold_or_rewind[v].next;
+      held_cand_q[v].bank <= hold_or_rewind[v].bank;
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      candidate_t chosen;
+      chosen = won_q[v] ? won_cand_q[v] : held_cand_q[v];
+      cur_ready[v] = chosen.ready;
+      cur_late[v] = chosen.late;
+      cur_fresh[v] = chosen.fresh;
+      cur_use_read[v] = chosen.use_read;
+      cur_nonempty[v] = won_q[v] ? won_nonempty_q[v] : held_nonempty_q[v];
+      cur_slot[v] = chosen.slot;
+      cur_next[v] = chosen.next;
+      cur_bank[v] = chosen.bank;
+    end
+  end
+
+  // state as the last decision left it
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_chain_now[v] = won_q[v] ? read_chain_won_q[v] : read_chain_held_q[v];
+      avail_now[v] = won_q[v] ? avail_won_q[v] : avail_held_q[v];
+    end
+    for (int c = 0; c < NUM_CHAINS; c++) begin
+      waiting_now[c] = won_q[c / 4] ? waiting_won_q[c] : waiting_held_q[c];
+    end
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      turn_now[k] = port_won_q[k] ? turn_won_q[k] : turn_held_q[k];
     end
   end
 
@@ -522,17 +585,17 @@ module rxb_core
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       slot_t pointer;
-      pointer = read_slot_q[chain_of(v, read_chain_q[v])];
-      candidate_slot[v] = use_read_q[v] ? pointer : candidate_q[v];
+      pointer = read_slot_q[chain_of(v, read_chain_now[v])];
+      candidate_slot[v] = cur_use_read[v] ? pointer : cur_slot[v];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        candidate_bank[v][b] = use_read_q[v] ? (slot_bank(pointer) == 3'(b)) : candidate_bank_q[v][b];
+        candidate_bank[v][b] = cur_use_read[v] ? (slot_bank(pointer) == 3'(b)) : cur_bank[v][b];
       end
     end
   end
 
   // Every request is a registered flag. A late candidate (pointer returning this cycle)
   // requests like any other; the returning pointer only chooses the slot and the bank.
-  assign requesting = (ready_q | late_q) & nonempty_q & ~pending_q & ~stopped_q;
+  assign requesting = (cur_ready | cur_late) & cur_nonempty & ~pending_q & ~stopped_q;
 
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
     always_comb begin
@@ -543,7 +606,7 @@ module rxb_core
 
     rxb_sched u_sched (
       .requests(eligible[k]),
-      .turn(turn_q[k]),
+      .turn(turn_now[k]),
       .grant(grant[k]),
       .any(any_request[k])
     );
@@ -565,11 +628,11 @@ module rxb_core
         if (grant[k][v]) begin
           slot = slot | candidate_slot[v];
           bank_onehot = bank_onehot | candidate_bank[v];
-          late = late | late_q[v];
-          pick_next[k] = pick_next[k] | fresh_next_q[v];
-          pick_fresh[k] = pick_fresh[k] | fresh_q[v];
+          late = late | cur_late[v];
+          pick_next[k] = pick_next[k] | cur_next[v];
+          pick_fresh[k] = pick_fresh[k] | cur_fresh[v];
           pick_vc[k] = pick_vc[k] | VC_BITS'(v);
-          pick_chain[k] = pick_chain[k] | read_chain_q[v];
+          pick_chain[k] = pick_chain[k] | read_chain_now[v];
           pick_epoch[k] = pick_epoch[k] | epoch_q[v];
         end
       end
@@ -783,7 +846,8 @@ module rxb_core
         tail_q[c] <= initial_tail(c);
         read_slot_q[c] <= initial_tail(c);
         deliver_slot_q[c] <= initial_tail(c);
-        waiting_q[c] <= 1'b0;
+        waiting_won_q[c] <= 1'b0;
+        waiting_held_q[c] <= 1'b0;
       end else begin
         // append at the tail
         if (alloc_hit[V] && (write_chain_q[V] == J)) begin
@@ -794,11 +858,11 @@ module rxb_core
         read_slot_q[c] <= chain_load[c] ? chain_value[c] : read_slot_base[c];
 
         if (drop_hit[V]) begin
-          waiting_q[c] <= 1'b0;
-        end else if (issued[V] && (read_chain_q[V] == J)) begin
-          waiting_q[c] <= 1'b1;
-        end else if (chain_returning[c]) begin
-          waiting_q[c] <= 1'b0;
+          waiting_won_q[c] <= 1'b0;
+          waiting_held_q[c] <= 1'b0;
+        end else begin
+          waiting_held_q[c] <= waiting_now[c] && !chain_returning[c];
+          waiting_won_q[c] <= (granted[V] && (read_chain_now[V] == J)) || (waiting_now[c] && !chain_returning[c]);
         end
 
         // advance delivery
@@ -830,13 +894,13 @@ module rxb_core
     for (int v = 0; v < NUM_VC; v++) begin
       held_up[v] = held_q[v] + 1'b1;
       held_down[v] = held_q[v] - 1'b1;
-      avail_up[v] = avail_q[v] + 1'b1;
-      avail_down[v] = avail_q[v] - 1'b1;
-      read_chain_next[v] = read_chain_q[v] + 2'd1;
-      avail_many[v] = (avail_q[v] > COUNT_BITS'(1));
-      avail_single[v] = (avail_q[v] != '0) && (avail_q[v] <= COUNT_BITS'(4));
-      avail_single_up[v] = (avail_q[v] <= COUNT_BITS'(3));
-      avail_single_down[v] = (avail_q[v] >= COUNT_BITS'(2)) && (avail_q[v] <= COUNT_BITS'(5));
+      avail_up[v] = avail_now[v] + 1'b1;
+      avail_down[v] = avail_now[v] - 1'b1;
+      read_chain_next[v] = read_chain_now[v] + 2'd1;
+      avail_many[v] = (avail_now[v] > COUNT_BITS'(1));
+      avail_single[v] = (avail_now[v] != '0) && (avail_now[v] <= COUNT_BITS'(4));
+      avail_single_up[v] = (avail_now[v] <= COUNT_BITS'(3));
+      avail_single_down[v] = (avail_now[v] >= COUNT_BITS'(2)) && (avail_now[v] <= COUNT_BITS'(5));
       held_single[v] = (held_q[v] != '0) && (held_q[v] <= COUNT_BITS'(4));
       held_single_up[v] = (held_q[v] <= COUNT_BITS'(3));
     end
@@ -848,9 +912,11 @@ module rxb_core
       for (int v = 0; v < NUM_VC; v++) begin
         write_chain_q[v] <= '0;
         write_tail_q[v] <= initial_tail(chain_of(v, 2'd0));
-        read_chain_q[v] <= '0;
+        read_chain_won_q[v] <= '0;
+        read_chain_held_q[v] <= '0;
         deliver_chain_q[v] <= '0;
-        avail_q[v] <= '0;
+        avail_won_q[v] <= '0;
+        avail_held_q[v] <= '0;
         held_q[v] <= '0;
         port_q[v] <= 2'(v % NUM_PORTS);
         port_onehot_q[v] <= NUM_PORTS'(1 << (v % NUM_PORTS));
@@ -874,16 +940,21 @@ module rxb_core
 
         // rewind to the oldest flit not taken
         if (drop_hit[v]) begin
-          read_chain_q[v] <= deliver_chain_q[v];
-          avail_q[v] <= alloc_hit[v] ? held_up[v] : held_q[v];
+          read_chain_won_q[v] <= deliver_chain_q[v];
+          read_chain_held_q[v] <= deliver_chain_q[v];
+          avail_won_q[v] <= alloc_hit[v] ? held_up[v] : held_q[v];
+          avail_held_q[v] <= alloc_hit[v] ? held_up[v] : held_q[v];
           epoch_q[v] <= !epoch_q[v];
         end else begin
-          read_chain_q[v] <= issued[v] ? read_chain_next[v] : read_chain_q[v];
-          if (alloc_hit[v] && !issued[v]) begin
-            avail_q[v] <= avail_up[v];
-          end else if (!alloc_hit[v] && issued[v]) begin
-            avail_q[v] <= avail_down[v];
+          // a won decision issues this VC only where it was also granted
+          read_chain_won_q[v] <= granted[v] ? read_chain_next[v] : read_chain_now[v];
+          read_chain_held_q[v] <= read_chain_now[v];
+          if (granted[v]) begin
+            avail_won_q[v] <= alloc_hit[v] ? avail_now[v] : avail_down[v];
+          end else begin
+            avail_won_q[v] <= alloc_hit[v] ? avail_up[v] : avail_now[v];
           end
+          avail_held_q[v] <= alloc_hit[v] ? avail_up[v] : avail_now[v];
         end
 
         // stop on a bad pointer
@@ -955,20 +1026,25 @@ module rxb_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < NUM_PORTS; k++) begin
-        turn_q[k] <= '1;
+        turn_won_q[k] <= '1;
+        turn_held_q[k] <= '1;
       end
+      port_won_q <= '0;
       priority_q <= '0;
     end else begin
       priority_q <= priority_q + 2'd1;
+      port_won_q <= win;
       for (int k = 0; k < NUM_PORTS; k++) begin
         if (drop_q[k]) begin
           for (int v = 0; v < NUM_VC; v++) begin
-            turn_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
+            turn_won_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
+            turn_held_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
           end
-        end else if (win[k]) begin
+        end else begin
           for (int v = 0; v < NUM_VC; v++) begin
-            turn_q[k][v] <= (grant[k] & ((NUM_VC)'(1 << v) - 1'b1)) != '0;
+            turn_won_q[k][v] <= (grant[k] & ((NUM_VC)'(1 << v) - 1'b1)) != '0;
           end
+          turn_held_q[k] <= turn_now[k];
         end
       end
     end
@@ -1152,7 +1228,7 @@ module rxb_core
   for (genvar v = 0; v < NUM_VC; v++) begin : g_check_vc
     property nonempty_matches;
       @(posedge clk) disable iff (!rst_n || !port_rst_n)
-        nonempty_q[v] == (avail_q[v] != '0);
+        cur_nonempty[v] == (avail_now[v] != '0);
     endproperty
 
     assert property (nonempty_matches)
@@ -1160,7 +1236,7 @@ module rxb_core
 
     property fresh_slot_matches;
       @(posedge clk) disable iff (!rst_n || !port_rst_n)
-        fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
+        cur_fresh[v] && !waiting_now[chain_of(v, read_chain_now[v])] |-> (read_slot_q[chain_of(v, read_chain_now[v])] == candidate_slot[v]);
     endproperty
 
     assert property (fresh_slot_matches)
@@ -1192,7 +1268,7 @@ module rxb_core
 
     property candidate_matches;
       @(posedge clk) disable iff (!rst_n || !port_rst_n)
-        ready_q[v] && !fresh_q[v] && !waiting_q[chain_of(v, read_chain_q[v])] |-> (read_slot_q[chain_of(v, read_chain_q[v])] == candidate_slot[v]);
+        cur_ready[v] && !cur_fresh[v] && !waiting_now[chain_of(v, read_chain_now[v])] |-> (read_slot_q[chain_of(v, read_chain_now[v])] == candidate_slot[v]);
     endproperty
 
     assert property (candidate_matches)
@@ -1200,7 +1276,7 @@ module rxb_core
 
     property read_pointer_arrived;
       @(posedge clk) disable iff (!rst_n || !port_rst_n)
-        use_read_q[v] && !stopped_q[v] |-> !waiting_q[chain_of(v, read_chain_q[v])];
+        cur_use_read[v] && !stopped_q[v] |-> !waiting_now[chain_of(v, read_chain_now[v])];
     endproperty
 
     assert property (read_pointer_arrived)

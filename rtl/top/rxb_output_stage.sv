@@ -40,70 +40,104 @@ module rxb_output_stage
   output index_t free_index_q
 );
 
-  logic [FLIT_BITS-1:0] skid_data;
-  logic [TYPE_BITS-1:0] skid_type;
-  logic [1:0] skid_err;
-  slot_t skid_slot;
+  // Three entries in a ring hold the output and skid flits. An arrival is always written into
+  // the free entry that the tail names, so the wide data registers load from registered state
+  // and the arrival alone; the ready input reaches only the ring's pointers and the events.
+  // The ring keeps the two-entry queue of the plan: at most two entries are valid, and a flit
+  // that finds both valid and no accept is dropped.
+  localparam int ENTRIES = 3;
+
+  logic [FLIT_BITS-1:0] entry_data [ENTRIES];
+  vc_t entry_vc [ENTRIES];
+  logic [TYPE_BITS-1:0] entry_type [ENTRIES];
+  logic [1:0] entry_err [ENTRIES];
+  slot_t entry_slot [ENTRIES];
+  logic [ENTRIES-1:0] head_q;
+  logic [ENTRIES-1:0] tail_q;
+  logic [ENTRIES-1:0] select_q;
+  logic [ENTRIES-1:0] head_next;
+  logic [ENTRIES-1:0] tail_next;
+  logic valid_next;
+  logic skid_next;
+  vc_t head_vc;
   slot_t output_slot;
-  logic output_load;
-  logic skid_load;
   logic accept;
   logic take;
 
   // handshake
   assign accept = consk_valid && consk_ready && !window;
 
-  // two-entry queue: output register first, skid behind it
-  assign output_load = !consk_valid || accept;
-  assign skid_load = arrive_valid && consk_valid && (accept == skid_valid);
+  // take into the queue, or drop when both places are full and nothing leaves
   assign take = arrive_valid && (!consk_valid || accept || !skid_valid);
   assign drop = arrive_valid && consk_valid && !accept && skid_valid;
+
+  // pointers: the head moves on an accept, the tail on a take
+  assign head_next = accept ? {head_q[ENTRIES-2:0], head_q[ENTRIES-1]} : head_q;
+  assign tail_next = take ? {tail_q[ENTRIES-2:0], tail_q[ENTRIES-1]} : tail_q;
+
+  // occupancy after this edge: one more on a take, one less on an accept
+  always_comb begin
+    valid_next = consk_valid;
+    skid_next = skid_valid;
+    if (take && !accept) begin
+      valid_next = 1'b1;
+      skid_next = consk_valid;
+    end else if (accept && !take) begin
+      valid_next = skid_valid;
+      skid_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       consk_valid <= 1'b0;
       skid_valid <= 1'b0;
       hold <= 1'b0;
+      head_q <= ENTRIES'(1);
+      tail_q <= ENTRIES'(1);
+      select_q <= '0;
     end else begin
-      if (output_load) begin
-        consk_valid <= skid_valid || arrive_valid;
-      end
-      if (skid_load) begin
-        skid_valid <= 1'b1;
-      end else if (accept) begin
-        skid_valid <= 1'b0;
-      end
+      consk_valid <= valid_next;
+      skid_valid <= skid_next;
       hold <= consk_valid && !consk_ready && !window;
+      head_q <= head_next;
+      tail_q <= tail_next;
+      // the output selects the head entry only while it is valid, so an empty port shows zeros
+      select_q <= valid_next ? head_next : '0;
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (skid_valid) begin
-        consk_data <= skid_data;
-        consk_vc <= skid_vc;
-        consk_type <= skid_type;
-        consk_err <= skid_err;
-        output_slot <= skid_slot;
-      end else begin
-        consk_data <= north_data;
-        consk_vc <= arrive_valid ? arrive_vc : '0;
-        consk_type <= north_type;
-        consk_err <= north_err;
-        output_slot <= arrive_slot;
+  // entries: every arrival is written at the tail, which is free whatever the port does now
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (arrive_valid && tail_q[e]) begin
+        entry_data[e] <= north_data;
+        entry_vc[e] <= arrive_vc;
+        entry_type[e] <= north_type;
+        entry_err[e] <= north_err;
+        entry_slot[e] <= arrive_slot;
       end
     end
   end
 
-  // skid register
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= north_data;
-      skid_vc <= arrive_vc;
-      skid_type <= north_type;
-      skid_err <= north_err;
-      skid_slot <= arrive_slot;
+  // output and the head entry's bookkeeping
+  always_comb begin
+    consk_data = '0;
+    consk_vc = '0;
+    consk_type = '0;
+    consk_err = '0;
+    head_vc = '0;
+    output_slot = '0;
+    skid_vc = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      consk_data = consk_data | (select_q[e] ? entry_data[e] : '0);
+      consk_vc = consk_vc | (select_q[e] ? entry_vc[e] : '0);
+      consk_type = consk_type | (select_q[e] ? entry_type[e] : '0);
+      consk_err = consk_err | (select_q[e] ? entry_err[e] : '0);
+      head_vc = head_vc | (head_q[e] ? entry_vc[e] : '0);
+      output_slot = output_slot | (head_q[e] ? entry_slot[e] : '0);
+      // the skid place is the entry after the head
+      skid_vc = skid_vc | (head_q[(e + ENTRIES - 1) % ENTRIES] ? entry_vc[e] : '0);
     end
   end
 
@@ -136,7 +170,7 @@ module rxb_output_stage
       drop_chain_q <= arrive_chain;
     end
     if (accept) begin
-      accept_vc_q <= consk_vc;
+      accept_vc_q <= head_vc;
       free_index_q <= output_slot[INDEX_BITS-1:0];
     end
   end
