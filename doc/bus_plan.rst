@@ -102,12 +102,12 @@ The bus inputs are the partition's tightest hold paths, and the flat run must ch
 North-end crossing
 ------------------
 
-Partitions 6 and 7 drive their ``rbn_*`` pins into the four output stages, where each port ORs the west and east copy of its bus into its output register at E11.
+Partitions 6 and 7 drive their ``rbn_*`` pins into the four output stages, where each port ORs the west and east copy of its bus into the tail entry of its output ring at E11.
 The OR needs no select, because a bus carries zeros while its valid is low.
 Ports 0 and 1 have their pins on the north edge west of the centre line and ports 2 and 3 east of it.
 The two copies of a bit at x in the partition lie 402.89 - 2x um apart, from 402 um for word 0 down to 42 um for the tags.
-The output register of each bit stands between them.
-Each copy then runs up to about 200 um across and 70 um up, and the register drives its port pin, up to about 200 um away, in the next cycle.
+The three ring entries of each bit stand between them.
+Each copy then runs up to about 200 um across and 70 um up, and the head entry drives its port pin through the ring's select, up to about 200 um away, in the next cycle.
 Each data bit crosses the centre line once, before or after its register, and the copies that cross the spine are the east copies of buses 0 and 1 and the west copies of buses 2 and 3 (2,084 bits).
 The crossing runs on M4 and M6 in the north end, and any wire over rows 3 and 2 can use only M6 and M7.
 

@@ -159,7 +159,7 @@ Three faults were found later by runs of the built design, and the last table gi
    * - B-3
      - After reset the output register loaded the VC of the in-flight record in every cycle without a flit. That record is unknown until traffic, so ``consk_vc`` stayed unknown while ``consk_valid`` was low, as the four-state run showed.
      - minor
-     - The output register loads VC 0 when no flit arrives, so ``consk_vc`` is 0 while ``consk_valid`` is low.
+     - The output register loads VC 0 when no flit arrives, so ``consk_vc`` is 0 while ``consk_valid`` is low. In the output ring that replaced the output and skid registers, the head select is zero while the port is empty, which keeps data, VC and tag at zero.
      - fourstate (every control output known from the fourth edge of reset)
 
 The registered output-stage events and the registered clock-gate enable changed the architecture, so the

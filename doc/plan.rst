@@ -111,6 +111,10 @@ The loop has no slack.
 A read that loses its bank to a write or to another port costs the VC a cycle, and the drain run measures the rate with the link idle and with the link writing.
 The loop's two long wires, from the issue register to the partition and back to the scheduler, each run at most about 220 um (see `Floorplan`_), and each gets one cycle.
 
+In cycle t+3 the returning pointer arrives about 170 ps after the partition's clock and crosses up to 250 um of spine, so its bank may only reach the port's decision (win or lose) and the issue register.
+Every other register that the decision changes is therefore kept twice: each VC's next candidate, read chain counter, issue count and waiting flags, and each port's round-robin turn, are registered both as they would be after a won decision and as after a lost or idle one.
+The decision itself is registered beside them, and in the next cycle it selects the outcome, which the rest of the cycle then reads like any register.
+
 Time frames and bookings
 ------------------------
 
@@ -153,6 +157,11 @@ Each output stage has an output register (O) and a skid register (S), and in eve
 2. An arrival whose epoch differs from its VC's epoch as the port sees it is discarded.
 3. An arrival of the current epoch is taken into the first free register.
 4. An arrival that finds O and S both full is dropped.
+
+O and S are built as a ring of three entries with a head and a tail pointer.
+O is the entry at the head and S the one behind it, and the tail always names a free entry, because at most two are full.
+Every arrival is written at the tail, whether it is then taken or not, so the 512-bit entries load from registered pointers and the arrival alone.
+A take moves the tail, an accept moves the head, and the port's data, VC and tag come from the head entry through a registered select that is zero while O is empty.
 
 The output stage registers its take, drop and accept at the end of the cycle that decides them, and the rest of the design applies them one cycle later.
 A take advances its chain's delivery pointer, the VC's delivery chain counter and its held count.
@@ -478,7 +487,7 @@ Ports                                         Direction   Delay (ns)   Left insi
 ============================================  ==========  ===========  =====================================================
 
 ``consk_ready`` is the tightest.
-It selects the loads of the output and skid registers, about 1,070 flops a port, so its buffer tree must sit beside the port's output stage.
+It moves the ring's head and decides the take, drop and accept, about 50 registers of the port, and never reaches the 512-bit entries, which load from the tail pointer alone.
 It also decides the take, drop and accept of the port, and these are registered in the output stage, so ``consk_ready`` reaches no register outside it (see `Chains, epochs, drop and rewind`_).
 
 Power
