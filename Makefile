@@ -31,7 +31,8 @@ SLOW_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),\
   $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC* DFFHQx4* DHL* DLL* DFFL*
 
@@ -65,6 +66,7 @@ SCRIPT_6_final := final.tcl
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
 .PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early signoff \
+  own-checks own-check-cases \
   clean-level FORCE
 all: gds
 
@@ -134,7 +136,8 @@ picture: $(BUILD)/3_3_place.done
 # LEF paths, because KLayout reads them relative to the DEF and would drop the vias, and it reads no
 # other LEF from the DEF's folder, where the top keeps its run-time copy of the partition abstract. The
 # top takes in the partition's own GDS.
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_LEFS := $(SYNTH_LEFS) $(abspath $(VIEW_LEFS_$(LEVEL)))
 $(BUILD)/6_final.gds: $(BUILD)/6_final.done $(VIEW_GDS_$(LEVEL))
 	sed 's#<lef-files>.*</lef-files>#<read-lef-with-def>false</read-lef-with-def>$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
@@ -180,3 +183,29 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=rxb_top clock-report
 	$(MAKE) --no-print-directory LEVEL=rxb_bank check-floorplan
 	tools/fourstate.sh
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own layout checks on the final results of both levels
+own-checks:
+	tools/scan_shift.sh rxb_bank
+	tools/scan_shift.sh rxb_top
+	python3 scripts/vt_share.py build/rxb_bank/6_final.def
+	python3 scripts/vt_share.py build/rxb_top/6_final.def
+	python3 scripts/channels.py build/rxb_top/6_final.def $(BANK_VIEWS)/rxb_bank.lef
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/rxb_bank/report.json $(SIGNOFF_OUT)/rxb_top/report.json
+
+# Each own check must fail on its bad inputs in tests/cases
+own-check-cases:
+	@failed=0; \
+	for case in "scripts/vt_share.py tests/cases/vt_slvt_heavy.def" \
+	    "scripts/vt_share.py tests/cases/vt_short_section.def" \
+	    "scripts/channels.py tests/cases/channels_wide.def tests/cases/channels_bank.lef" \
+	    "scripts/channels.py tests/cases/channels_seven.def tests/cases/channels_bank.lef" \
+	    "scripts/ir_sum.py tests/cases/ir_bank.json tests/cases/ir_top_over.json" \
+	    "scripts/ir_sum.py tests/cases/ir_bank.json tests/cases/ir_top_unread.json" \
+	    "scripts/ir_sum.py tests/cases/ir_bank.json tests/cases/ir_top_worst.json"; do \
+	  if output=$$(python3 $$case 2>&1); then echo "cases: $$case passed, expected a failure"; failed=1; \
+	  elif ! echo "$$output" | grep -q ': FAIL, '; then echo "cases: $$case stopped without its FAIL line"; failed=1; \
+	  else echo "cases: $$case fails as expected: $$(echo "$$output" | grep ': FAIL, ' | head -1)"; fi; \
+	done; \
+	test $$failed -eq 0
