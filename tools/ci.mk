@@ -4,7 +4,7 @@ CI_OUT ?= build/ci
 CI_THREADS ?= 4
 CI_BANK ?= build/rxb_bank
 CI_TOP ?= build/rxb_top
-CI_STEPS ?= tools bench flow flow-log equiv early-bank early-top fourstate
+CI_STEPS ?= tools bench flow flow-log equiv early-bank early-top fourstate cases
 
 .PHONY: ci $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) ci-flow-bank
 
@@ -72,3 +72,7 @@ ci-early-top:
 # Four-state reset simulation of the top
 ci-fourstate:
 	FOURSTATE_OUT=build/fourstate tools/fourstate.sh
+
+# The own checks fail on their bad inputs
+ci-cases:
+	$(MAKE) --no-print-directory own-check-cases
