@@ -4,11 +4,12 @@ design = "designs/rxb_top.json"
 # the partition's abstract, from the bank flow
 [vars]
 bank_views = "build/rxb_bank/views"
+top_build = "build/rxb_top"
 
 [files]
-synth = "build/rxb_top/synth.v"
-def = "build/rxb_top/6_final.def"
-gds = "build/rxb_top/6_final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -90,7 +91,7 @@ reason = "the RTL ties the scan ports and the partitions' scan inputs off; the s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the top and enters only the reset synchronizer"
+reason = "rst_n is asynchronous at the top and clears only the reset synchronizer and the eight partition reset stages, which release from the synchronized reset"
 
 [[crossing]]
 scheme = "reset"

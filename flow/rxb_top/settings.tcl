@@ -8,12 +8,14 @@ file mkdir $results $reports
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set rc_rules $platform/rcx_patterns.rules
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC* DHL* DLL* DFFL*}
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
 
 # Partition abstract
 set bank_master rxb_bank
@@ -29,10 +31,12 @@ proc bank_lib {corner} {
 }
 
 # Corners
+# Synthesis maps to RVT and LVT; the layout's repair may also take SLVT cells, for the paths from the
+# partitions' pointer pins that the architecture's four-cycle loop leaves in one cycle.
 proc corner_libs {corner} {
   set dir $::platform/lib/NLDM
   set libs {}
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       lappend libs [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
     }
@@ -95,7 +99,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 
 # Repair
 set setup_margin 0.0
-set hold_margin 10
+set hold_margin 20
 
 # Load a saved stage with its constraints
 proc open_stage {name} {
