@@ -46,6 +46,8 @@ module rxb_output_stage
   // The ring keeps the two-entry queue of the plan: at most two entries are valid, and a flit
   // that finds both valid and no accept is dropped.
   localparam int ENTRIES = 3;
+  localparam int COPIES = 8;
+  localparam int SLICE_BITS = FLIT_BITS / COPIES;
 
   logic [FLIT_BITS-1:0] entry_data [ENTRIES];
   vc_t entry_vc [ENTRIES];
@@ -54,7 +56,8 @@ module rxb_output_stage
   slot_t entry_slot [ENTRIES];
   logic [ENTRIES-1:0] head_q;
   logic [ENTRIES-1:0] tail_q;
-  logic [ENTRIES-1:0] select_q;
+  // The head select drives every output bit, so each slice of the data bus has its own copy.
+  logic [ENTRIES-1:0] select_q [COPIES];
   logic [ENTRIES-1:0] head_next;
   logic [ENTRIES-1:0] tail_next;
   logic valid_next;
@@ -95,7 +98,9 @@ module rxb_output_stage
       hold <= 1'b0;
       head_q <= ENTRIES'(1);
       tail_q <= ENTRIES'(1);
-      select_q <= '0;
+      for (int c = 0; c < COPIES; c++) begin
+        select_q[c] <= '0;
+      end
     end else begin
       consk_valid <= valid_next;
       skid_valid <= skid_next;
@@ -103,7 +108,9 @@ module rxb_output_stage
       head_q <= head_next;
       tail_q <= tail_next;
       // the output selects the head entry only while it is valid, so an empty port shows zeros
-      select_q <= valid_next ? head_next : '0;
+      for (int c = 0; c < COPIES; c++) begin
+        select_q[c] <= valid_next ? head_next : '0;
+      end
     end
   end
 
@@ -130,10 +137,13 @@ module rxb_output_stage
     output_slot = '0;
     skid_vc = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      consk_data = consk_data | (select_q[e] ? entry_data[e] : '0);
-      consk_vc = consk_vc | (select_q[e] ? entry_vc[e] : '0);
-      consk_type = consk_type | (select_q[e] ? entry_type[e] : '0);
-      consk_err = consk_err | (select_q[e] ? entry_err[e] : '0);
+      for (int c = 0; c < COPIES; c++) begin
+        consk_data[c * SLICE_BITS +: SLICE_BITS] = consk_data[c * SLICE_BITS +: SLICE_BITS]
+          | (select_q[c][e] ? entry_data[e][c * SLICE_BITS +: SLICE_BITS] : '0);
+      end
+      consk_vc = consk_vc | (select_q[0][e] ? entry_vc[e] : '0);
+      consk_type = consk_type | (select_q[0][e] ? entry_type[e] : '0);
+      consk_err = consk_err | (select_q[0][e] ? entry_err[e] : '0);
       head_vc = head_vc | (head_q[e] ? entry_vc[e] : '0);
       output_slot = output_slot | (head_q[e] ? entry_slot[e] : '0);
       // the skid place is the entry after the head
