@@ -28,6 +28,12 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 }
 read_rtl -top $top -include rtl {*}$boxes {*}$::env(SYNTH_RTL)
 
+# Gate the clocks of registers that share an enable, where the level asks for it; the layout ties each
+# inferred gate's test enable to scan_en
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
+}
+
 # Read the functional constraints
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
