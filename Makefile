@@ -36,6 +36,10 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC* DFFHQx4* DHL* DLL* DFFL*
 
+# The top's own registers are gated by their enables, so that its clock stops with the link idle; the
+# partitions are gated whole at the top
+CLOCK_GATE_rxb_top := ICGx5_ASAP7_75t_R
+
 # The top takes the bank partition as a black box with its abstract
 export BANK_VIEWS ?= build/rxb_bank/views
 BLACKBOX_rxb_top := rxb_bank
@@ -85,7 +89,7 @@ $(BUILD)/synth.done: $(BUILD)/synth.key
 	@mkdir -p $(LOGS)
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(RESULTS)/synth.v SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FILE) \
 	  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(VIEW_LIBS_$(LEVEL))" SYNTH_LEFS="$(SYNTH_LEFS) $(VIEW_LEFS_$(LEVEL))" \
-	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(BLACKBOX_$(LEVEL))" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(BLACKBOX_$(LEVEL))" SYNTH_CLOCK_GATE="$(CLOCK_GATE_$(LEVEL))" \
 	  $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp $< $@
 

@@ -83,7 +83,8 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 
 # Asynchronous reset
-# rst_n reaches only the reset synchronizer, whose first stage resolves it. The bound keeps its wire
-# within one functional cycle, and hold is left out because the synchronizer retimes the release.
+# rst_n reaches only the reset synchronizer and the partition reset stages, which release from the
+# synchronizer's output. The bound keeps its wire within one functional cycle, and hold is left out
+# because the release is retimed.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

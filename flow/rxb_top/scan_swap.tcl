@@ -67,4 +67,24 @@ if {[llength $plain]} {
   error "scan_swap: [llength $plain] registers have no scan twin: [lrange $plain 0 9]"
 }
 
+# Open every clock gate while the chains shift
+# Synthesis ties the test enable of the gates that it infers to a constant low, so those registers would
+# not shift. Each such gate takes scan_en instead.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "scan_swap: $opened clock gates opened by scan_en"
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "scan_swap: clock gate [$inst getName] is not opened by scan_en"
+  }
+}
+
 save_stage 2_2_scan_swap
