@@ -1,5 +1,7 @@
 include = "signoff/rxb_top.limits.toml"
 design = "designs/rxb_top.json"
+# the top is read flat with its eight partitions, so every tool gets three times its usual time
+patience = 3
 
 # the partition's abstract, from the bank flow
 [vars]

@@ -26,11 +26,11 @@ set_global_routing_region_adjustment \
   [list 0 [expr {([$die yMax] - $north_end * $dbu) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -layer $layer -adjustment $adjustment
 
-# Note every cell's place, to find afterwards the nets whose pins were added or moved
+# Note every cell's place and master, to find afterwards the nets whose pins were added, moved or resized
 remove_fillers
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Report hold at each corner and setup at the slow one
@@ -55,6 +55,13 @@ close $hold_report
 report_hold_corners
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# Win back the setup that the hold buffers took
+# Hold buffers on the consumer ready inputs cost those paths up to 30 ps at the slow corner, so the
+# setup repair runs again on the extracted wires, with the hold margin kept. It aims 10 ps past zero,
+# because the rerouted nets come out a few picoseconds slower than their estimate.
+set eco_setup_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $hold_margin
 detailed_placement
 set hold_report [open $reports/5_2_hold.txt a]
 puts $hold_report "after repair"
@@ -65,7 +72,7 @@ report_hold_corners
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {

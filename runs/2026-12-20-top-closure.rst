@@ -1,0 +1,77 @@
+Top closure: output ring, registered decisions and clock gates
+==============================================================
+
+Run 5 of the top (RTL of commit 433596b) ended at -89 ps and -25.3 ns after routing. A count of its failing
+endpoints at the slow corner on the extracted wires split them into two groups:
+
+.. table:: Failing endpoints of run 5 by start point
+
+   =========================================  =========  ============  =====================================
+   Start point                                Endpoints  Worst (ps)    End points
+   =========================================  =========  ============  =====================================
+   partition ``ptr_next`` and ``ptr_err``     about 350  -89.0         next candidate, available count,
+                                                                       read chain, waiting flags, turns,
+                                                                       issue and booking registers
+   ``cons0_ready`` to ``cons3_ready``         about 1,130 -39.7        skid and output data registers,
+                                                                       take, drop and accept registers
+   =========================================  =========  ============  =====================================
+
+The returned pointer's bank decides each port's win about 460 ps after the partition pin (ten gates and the
+spine wire), and the win then selected every register of the VC that an issue changes, another 190 to 260 ps.
+The ready input enabled about 1,100 registers of its port, spread over the north end.
+
+Changes
+-------
+
+- RTL (commit c4e5421): each consumer port keeps its two places in a ring of three entries, and an arrival is
+  always written at the free tail, so the ready input reaches only the ring pointers and the event registers.
+  The core registers both outcomes of each port decision, with the decision, and selects next cycle; the late
+  bank reaches only the decision and the issue registers. Bench figures stayed the same to the last digit.
+- Flow (commit abd48e1): the top's repair may use SLVT cells, and the hold margin is 20 ps.
+- Synthesis (commits 0fe3e99, d08275a): every enable shared by eight or more registers becomes a clock gate,
+  and the scan stage ties each gate's test enable to ``scan_en``.
+- RTL (commit bdf59fa): eight copies of each port's head select, one for each 64-bit slice.
+- Flow: a setup repair follows the hold repair on the routed layout, with its own margin of 10 ps.
+
+Results
+-------
+
+Figures from the flow's timer at the slow corner with extracted wires, and from the idle-power check at the
+typical corner (``tools/idle_power.sh``).
+
+.. table:: Runs 7 to 9 of the top
+
+   ====================================  ===========  ===========  ===========  ===========
+   Figure                                Run 7        Run 8        Run 9        Run 9b
+   ====================================  ===========  ===========  ===========  ===========
+   clock gates inferred                  none         1,604 (x1)   840 (x5)     840 (x5)
+   setup after the tree (ps)             +0.2         -1.7         -10.7        -10.7
+   setup at global route (ps)            -169.5       -96.0        -207.5       -207.5
+   final setup WNS (ps)                  -32.6        -35.0        -25.0        -2.1
+   final setup TNS (ns)                  -0.88        -4.90        -0.21        -0.003
+   final hold, slow corner (ps)          +31.9        +35.9        +50.5        +50.5
+   hold at the fast corner (ps)          --           --           +20.1        +20.1
+   standard cells                        88,921       91,418       79,022       79,022
+   SLVT share                            9.6%         5.7%         11.9%        11.9%
+   idle against workload                 --           20.2%        19.3%        --
+   ====================================  ===========  ===========  ===========  ===========
+
+Run 7 left 110 failing endpoints: the north-end crossing from rows 3's ``rbn_data`` into the ring entries
+(-32.6 ps), and the head select to ``cons*_data``. With the gates of run 8 the port registers moved later in
+the tree, and 650 paths from the head select to ``cons*_data`` missed by up to 35 ps through a 530-load
+buffer tree; the select copies of run 9 fixed those. In run 9 only 19 endpoints failed, all from
+``cons*_ready`` through the hold buffers that the 20 ps margin put on those inputs at the fast corner. The
+setup repair after the hold repair (run 9b) brought them to -2.1 ps.
+
+Idle power
+----------
+
+Run 5 measured 44.3%, because the top's 11,450 registers ran on the ungated trunk. With the gates, 12,000 of
+the 14,043 registers stop when idle, and the idle figure fell to 8.3 mW against 43.1 mW busy (run 9). The rest
+is the ungated clock tree up to 840 gates and 2,046 registers that load every cycle (the two registered
+outcomes of each VC, the credit manager's counters, the read-command delays and the head selects), which is
+still 19.3% against the limit of 15%. A gate on the core's clock while the pool is empty would stop most of
+them; it is not made.
+
+Not checked here: sign-off timing of these runs (the whole sign-off run is recorded in
+``2026-12-20-top-signoff``).
