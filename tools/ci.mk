@@ -37,9 +37,9 @@ ci-tools:
 	  echo "tools: $$tool at $$(command -v $$tool)"; \
 	done
 
-# Sign-off of the sources, the bench and the mutants at the top
+# Sign-off of the sources, the bench, its coverage and the mutants at the top
 ci-bench:
-	$(SIGNOFF) run signoff/rxb_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
 # The partition through global placement, scan stitching and legalization, and the floorplan check
 ci-flow-bank:
