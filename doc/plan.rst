@@ -508,8 +508,8 @@ The partition grid ends on M5, with straps that also reach the SRAMs' M4 supply 
 The top's grid uses M6 to M9 and is fed from bump points on M9.
 
 At most 35% of the cells of each level are SLVT.
-Synthesis maps with the regular and low thresholds, and SLVT cells are used only where repair needs them on a failing path.
-Flops and clock buffers are never SLVT, because SLVT leakage counts fully against idle power.
+Synthesis maps with the regular and low thresholds.
+The partition uses no SLVT cell, and the top's layout repair may take SLVT cells, flops included, on failing paths (``scripts/vt_share.py`` counts them in the final DEF).
 
 Standard-cell power with the link up and no flits must be at most 15% of the sustained workload's.
 With the link idle the partition clocks are stopped, so idle power is leakage, the top's ungated trunk and the few registers that run in every cycle (reset window, batch counter, gate enables, ingress valid and the credit batch).
