@@ -6,6 +6,7 @@ module rxb_clock_control
   input  logic rst_n,
   input  logic scan_en,
 
+  input  logic rx_valid,
   input  logic ingress_valid,
   input  logic pool_busy,
   input  logic [NUM_BANKS-1:0] bank_active,
@@ -13,7 +14,9 @@ module rxb_clock_control
   output logic rst_sync_n,
   output logic window,
   output logic [NUM_BANKS-1:0] bank_rst_n,
-  output logic [NUM_BANKS-1:0] bank_clk
+  output logic [NUM_BANKS-1:0] bank_clk,
+  output logic core_enable,
+  output logic core_clk
 );
 
   localparam int HOLD_CYCLES = 24;
@@ -83,13 +86,36 @@ module rxb_clock_control
   // Register each enable, because the gates sit early in the clock tree and leave the enable path only
   // about 600 ps. Every command to a partition follows an ingress flit, a held flit or the window by at
   // least one cycle, so the registered enable still opens the gate in time.
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  // The port reset sets each enable at once, so the first edge in reset reaches every partition.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= '1;
+    end else if (!rst_sync_n) begin
       gate_enable <= '1;
     end else begin
       gate_enable <= gate_open;
     end
   end
+
+  // Open the core's gate while any partition's is open, and from the cycle after a flit reaches the
+  // port. The core allocates a flit in the cycle after rx_valid, so that term alone is not registered
+  // from the ingress register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable <= 1'b1;
+    end else if (!rst_sync_n) begin
+      core_enable <= 1'b1;
+    end else begin
+      core_enable <= (gate_open != '0) || rx_valid;
+    end
+  end
+
+  rxb_clock_gate u_core_gate (
+    .clk(clk),
+    .enable(core_enable),
+    .test_enable(scan_en),
+    .gated_clk(core_clk)
+  );
 
   // gate each partition clock
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_gate

@@ -51,6 +51,8 @@ module rxb_top
   logic window;
   logic [NUM_BANKS-1:0] bank_rst_n;
   logic [NUM_BANKS-1:0] bank_clk;
+  logic core_enable;
+  logic core_clk;
 
   // ingress
   logic ingress_valid;
@@ -147,13 +149,16 @@ module rxb_top
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .rx_valid(rx_valid),
     .ingress_valid(ingress_valid),
     .pool_busy(pool_busy),
     .bank_active(bank_active),
     .rst_sync_n(rst_sync_n),
     .window(window),
     .bank_rst_n(bank_rst_n),
-    .bank_clk(bank_clk)
+    .bank_clk(bank_clk),
+    .core_enable(core_enable),
+    .core_clk(core_clk)
   );
 
   rxb_ingress u_ingress (
@@ -223,7 +228,7 @@ module rxb_top
   );
 
   rxb_core u_core (
-    .clk(clk),
+    .clk(core_clk),
     .rst_n(rst_sync_n),
     .port_rst_n(rst_n),
     .window(window),
@@ -646,6 +651,20 @@ module rxb_top
       north_err[k] = rbn_err[6][2*k +: 2] | rbn_err[7][2*k +: 2];
     end
   end
+
+`ifndef SYNTHESIS
+  // The core's clock stops only while nothing reaches it and it sends nothing. An edge is passed to the
+  // core when core_enable was high in the cycle before it.
+  property core_quiet;
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
+      !core_enable |-> !ingress_accept && !port_write_valid && (ptr_valid == '0) && (fs_offer_valid == '0)
+        && (north_valid == '0) && (accept_valid == '0) && !wr_cmd_valid && (rd_cmd_valid == '0)
+        && (pr_valid == '0) && (fs_take == '0) && !pool_busy && (bank_active == '0);
+  endproperty
+
+  assert property (core_quiet)
+    else $error("core clock stopped while the core has work");
+`endif
 
   // consumer ports
   assign consk_ready = {cons3_ready, cons2_ready, cons1_ready, cons0_ready};
