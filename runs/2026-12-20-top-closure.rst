@@ -31,7 +31,10 @@ Changes
 - Synthesis (commits 0fe3e99, d08275a): every enable shared by eight or more registers becomes a clock gate,
   and the scan stage ties each gate's test enable to ``scan_en``.
 - RTL (commit bdf59fa): eight copies of each port's head select, one for each 64-bit slice.
-- Flow: a setup repair follows the hold repair on the routed layout, with its own margin of 10 ps.
+- Flow: a setup repair follows the hold repair on the routed layout (run 9b with no margin, run 9c with a
+  margin of 10 ps), and each resized cell's nets are routed again.
+- RTL (commit 382e42e): the core has a clock gate of its own, open while any partition's gate is open and in
+  the cycle after ``rx_valid``, and the port reset sets every gate enable at once.
 
 Results
 -------
@@ -39,22 +42,22 @@ Results
 Figures from the flow's timer at the slow corner with extracted wires, and from the idle-power check at the
 typical corner (``tools/idle_power.sh``).
 
-.. table:: Runs 7 to 9 of the top
+.. table:: Runs 7 to 10 of the top
 
-   ====================================  ===========  ===========  ===========  ===========
-   Figure                                Run 7        Run 8        Run 9        Run 9b
-   ====================================  ===========  ===========  ===========  ===========
-   clock gates inferred                  none         1,604 (x1)   840 (x5)     840 (x5)
-   setup after the tree (ps)             +0.2         -1.7         -10.7        -10.7
-   setup at global route (ps)            -169.5       -96.0        -207.5       -207.5
-   final setup WNS (ps)                  -32.6        -35.0        -25.0        -2.1
-   final setup TNS (ns)                  -0.88        -4.90        -0.21        -0.003
-   final hold, slow corner (ps)          +31.9        +35.9        +50.5        +50.5
-   hold at the fast corner (ps)          --           --           +20.1        +20.1
-   standard cells                        88,921       91,418       79,022       79,022
-   SLVT share                            9.6%         5.7%         11.9%        11.9%
-   idle against workload                 --           20.2%        19.3%        --
-   ====================================  ===========  ===========  ===========  ===========
+   ====================================  ==========  ==========  ==========  ==========  ==========  ==========
+   Figure                                Run 7       Run 8       Run 9       Run 9b      Run 9c      Run 10
+   ====================================  ==========  ==========  ==========  ==========  ==========  ==========
+   clock gates inferred                  none        1,604 (x1)  840 (x5)    840 (x5)    840 (x5)    840 + core
+   setup after the tree (ps)             +0.2        -1.7        -10.7       -10.7       -10.7       -38.9
+   setup at global route (ps)            -169.5      -96.0       -207.5      -207.5      -207.5      --
+   final setup WNS (ps)                  -32.6       -35.0       -25.0       -2.1        +5.3        +8.0
+   final setup TNS (ns)                  -0.88       -4.90       -0.21       -0.003      0           0
+   final hold, slow corner (ps)          +31.9       +35.9       +50.5       +50.5       +50.5       +40.0
+   hold at the fast corner (ps)          --          --          +20.1       +20.1       +20.1       +20.0
+   standard cells                        88,921      91,418      79,022      79,022      --          79,250
+   SLVT share                            9.6%        5.7%        11.9%       11.9%       --          17.4%
+   idle against workload                 --          20.2%       19.3%       --          19.3%       8.4%
+   ====================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Run 7 left 110 failing endpoints: the north-end crossing from rows 3's ``rbn_data`` into the ring entries
 (-32.6 ps), and the head select to ``cons*_data``. With the gates of run 8 the port registers moved later in
@@ -70,8 +73,14 @@ Run 5 measured 44.3%, because the top's 11,450 registers ran on the ungated trun
 the 14,043 registers stop when idle, and the idle figure fell to 8.3 mW against 43.1 mW busy (run 9). The rest
 is the ungated clock tree up to 840 gates and 2,046 registers that load every cycle (the two registered
 outcomes of each VC, the credit manager's counters, the read-command delays and the head selects), which is
-still 19.3% against the limit of 15%. A gate on the core's clock while the pool is empty would stop most of
-them; it is not made.
+still 19.3% against the limit of 15%. The core's own gate (run 10) stops most of them, together with the tree
+below it, and the idle figure fell to 3.68 mW against 43.77 mW busy, 8.4%.
 
-Not checked here: sign-off timing of these runs (the whole sign-off run is recorded in
-``2026-12-20-top-signoff``).
+The first gate-level run of the workload on run 10's netlist failed in the first cycle of reset: the gate
+enables reset synchronously, so from an unknown start the first edge in reset did not reach the core, and
+``consk_valid`` stayed high for a cycle. The port reset now sets the enables at once, and the gate-level run
+passes.
+
+Run 9c went into a whole sign-off run, which was stopped after its crossings check when run 10 met the idle
+limit. Until then it passed lock, size, structure, design, equiv, placement, bench, coverage and crossings,
+and its rtl and gatesim checks passed every item but the stale pending rows for them.

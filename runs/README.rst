@@ -22,6 +22,11 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 3, partitions on tracks            global route     -150        -162,000    +16        none over real capacity      --      10,627       2026-12-20-top-first-pass
    rxb_top      run 4, north end 70 um                 final            -113        -153,000    +25        13 edges (free tracks)       0       10,010       2026-12-20-top-routed
    rxb_top      run 5, committed RTL 433596b           final            -89         -25,343     +32        --                           0       --           2026-12-20-top-routed
+   rxb_top      run 7, output ring, two outcomes       final            -32.6       -882        +31.9      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 8, enable clock gates (x1)         final            -35.0       -4,905      +35.9      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 9, gates x5, select copies         final            -25.0       -207        +50.5      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 9c, setup repair after hold        final            +5.3        0           +50.5      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 10, core clock gate                final            +8.0        0           +40.0      --                           0       --           2026-12-20-top-closure
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition.
