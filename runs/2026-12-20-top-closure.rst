@@ -49,7 +49,7 @@ typical corner (``tools/idle_power.sh``).
    ====================================  ==========  ==========  ==========  ==========  ==========  ==========
    clock gates inferred                  none        1,604 (x1)  840 (x5)    840 (x5)    840 (x5)    840 + core
    setup after the tree (ps)             +0.2        -1.7        -10.7       -10.7       -10.7       -38.9
-   setup at global route (ps)            -169.5      -96.0       -207.5      -207.5      -207.5      --
+   setup at global route (ps)            -169.5      -96.0       -207.5      -207.5      -207.5      -192.2
    final setup WNS (ps)                  -32.6       -35.0       -25.0       -2.1        +5.3        +8.0
    final setup TNS (ns)                  -0.88       -4.90       -0.21       -0.003      0           0
    final hold, slow corner (ps)          +31.9       +35.9       +50.5       +50.5       +50.5       +40.0
