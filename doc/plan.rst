@@ -291,7 +291,13 @@ The last condition opens every gate from the ingress register, so a partition's 
 Eight cycles would cover the three row delays of the spine and the partition's four-cycle read pipeline.
 The hold is 24 cycles because a gated register keeps its value, and every pulse that a partition drives (offers, pointer results, frees, error events) must have returned to 0 before its clock stops.
 The partitions' reset registers run on the ungated trunk, so a partition always sees its reset.
-Registers inside both levels are also gated by their own enables.
+The port reset sets every gate enable at once, so the first edge in reset reaches every gated register.
+
+The core (allocator, chain tables, schedulers and output stages) has a gate of its own at the spine centre.
+It is open while any partition's gate is open, and in the cycle after ``rx_valid`` was high, because the core allocates a flit in the cycle after it reaches the port.
+Every command and every pulse between the core and the partitions passes while a partition's gate is open, so the core's gate is never closed on one.
+An assertion in the top checks that nothing reaches the core and no pulse leaves it while its clock is stopped.
+Registers inside both levels are also gated by their own enables, where eight or more share one.
 The ingress data register loads only while ``rx_valid`` is high, because it would otherwise clock 512 flops in every idle cycle.
 
 The eight partition clock pins are balanced within 15 ps, and the top's registers meet the partitions' internal clock latency within 20 ps.
@@ -512,7 +518,7 @@ Synthesis maps with the regular and low thresholds.
 The partition uses no SLVT cell, and the top's layout repair may take SLVT cells, flops included, on failing paths (``scripts/vt_share.py`` counts them in the final DEF).
 
 Standard-cell power with the link up and no flits must be at most 15% of the sustained workload's.
-With the link idle the partition clocks are stopped, so idle power is leakage, the top's ungated trunk and the few registers that run in every cycle (reset window, batch counter, gate enables, ingress valid and the credit batch).
+With the link idle the partition clocks and the core's clock are stopped, so idle power is leakage, the trunk up to the gates and the registers outside the core that run in every cycle (reset window, credit manager, read-command delays, gate enables and ingress valid).
 Both figures are to be measured from the workload run, which includes an idle stretch.
 
 Choice of NUM_VC
