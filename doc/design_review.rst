@@ -161,6 +161,16 @@ Three faults were found later by runs of the built design, and the last table gi
      - minor
      - The output register loads VC 0 when no flit arrives, so ``consk_vc`` is 0 while ``consk_valid`` is low. In the output ring that replaced the output and skid registers, the head select is zero while the port is empty, which keeps data, VC and tag at zero.
      - fourstate (every control output known from the fourth edge of reset)
+   * - B-4
+     - In a gate-level run of the top from an unknown start, the partitions' reset register was a plain register on the trunk, so it could be high at the first edges, and the partitions' SRAM assertion saw a write and a read in one cycle before reset had reached them.
+     - minor
+     - The port reset clears the partition reset stage at once, and its release follows the synchronized reset by one edge.
+     - sign-off gatesim of the top (every test and seed)
+   * - B-5
+     - With the core behind its own clock gate, a gate-level run of the workload from an unknown start saw ``consk_valid`` high in the first cycle of reset: the gate enables reset synchronously, so the first edge in reset did not reach the core.
+     - minor
+     - The port reset sets every gate enable at once.
+     - the idle-power check's gate-level workload run, sign-off gatesim of the top
 
 The registered output-stage events and the registered clock-gate enable changed the architecture, so the
 specification and the interfaces were reviewed again by a reviewer who had no part in the design and read only
