@@ -83,8 +83,8 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 
 # Asynchronous reset
-# rst_n reaches only the reset synchronizer, the partition reset stages and the clock gate enables,
-# which release from the synchronizer's output. The bound keeps its wire within one functional cycle, and hold is left out
+# rst_n reaches only the reset synchronizer and the reset stages of the partitions and the core, which
+# release from the synchronizer's output. The bound keeps its wire within one functional cycle, and hold is left out
 # because the release is retimed.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -25,7 +25,7 @@ if {$mode ni {func shift} || $corner ni {SS TT FF}} {
 }
 set top_out [expr {[info exists ::env(TOP_SIGNOFF)] ? $::env(TOP_SIGNOFF) : "build/signoff/rxb_top"}]
 set bank_out [expr {[info exists ::env(BANK_SIGNOFF)] ? $::env(BANK_SIGNOFF) : "build/signoff/rxb_bank"}]
-set reports build/flat_timing
+set reports [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/flat_timing"}]
 file mkdir $reports
 set label ${mode}_$corner
 puts "flat timing: mode $mode, corner $corner"

@@ -93,7 +93,7 @@ reason = "the RTL ties the scan ports and the partitions' scan inputs off; the s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the top and clears only the reset synchronizer and the eight partition reset stages, and sets the nine clock gate enables, all of which release from the synchronized reset"
+reason = "rst_n is asynchronous at the top and clears only the reset synchronizer and the reset stages of the eight partitions and the core, which release from the synchronized reset"
 
 [[crossing]]
 scheme = "reset"

@@ -10,10 +10,10 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: scan_en drives nothing"
 }
 
-# Find the reset synchronizer, the partition reset stages and the gate enables
-# rst_n clears the synchronizer's two flops and the eight partition reset flops, and sets the nine clock
-# gate enables, directly. They stay off the chains, since no scan flop has an asynchronous reset and a
-# chain must not end on the synchronizer's first stage.
+# Find the reset synchronizer and the reset stages
+# rst_n clears the synchronizer's two flops and the nine reset stages of the partitions and the core
+# directly. They stay off the chains, since no scan flop has an asynchronous reset and a chain must not
+# end on the synchronizer's first stage.
 set synchronizer {}
 foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -22,8 +22,8 @@ foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
     puts "scan_swap: [$inst getName] ([[$inst getMaster] getName]) is left off the chains"
   }
 }
-if {[llength $synchronizer] != 19} {
-  error "scan_swap: expected 19 flops on rst_n, found [llength $synchronizer]"
+if {[llength $synchronizer] != 11} {
+  error "scan_swap: expected 11 flops on rst_n, found [llength $synchronizer]"
 }
 
 # Swap every flop for its scan twin, keeping name, pins and region

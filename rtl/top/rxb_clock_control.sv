@@ -27,6 +27,7 @@ module rxb_clock_control
   logic [NUM_BANKS-1:0][HOLD_BITS-1:0] hold_count;
   logic [NUM_BANKS-1:0] gate_open;
   logic [NUM_BANKS-1:0] gate_enable;
+  logic core_rst_n;
 
   // synchronize the port reset
   rxb_reset_sync u_reset_sync (
@@ -86,11 +87,8 @@ module rxb_clock_control
   // Register each enable, because the gates sit early in the clock tree and leave the enable path only
   // about 600 ps. Every command to a partition follows an ingress flit, a held flit or the window by at
   // least one cycle, so the registered enable still opens the gate in time.
-  // The port reset sets each enable at once, so the first edge in reset reaches every partition.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_enable <= '1;
-    end else if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       gate_enable <= '1;
     end else begin
       gate_enable <= gate_open;
@@ -100,19 +98,27 @@ module rxb_clock_control
   // Open the core's gate while any partition's is open, and from the cycle after a flit reaches the
   // port. The core allocates a flit in the cycle after rx_valid, so that term alone is not registered
   // from the ingress register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_enable <= 1'b1;
-    end else if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       core_enable <= 1'b1;
     end else begin
       core_enable <= (gate_open != '0) || rx_valid;
     end
   end
 
+  // Stage the core's reset like a partition's. While it is low every gate is open, so the first edge
+  // in reset reaches the core and the partitions whatever state the enables start in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= rst_sync_n;
+    end
+  end
+
   rxb_clock_gate u_core_gate (
     .clk(clk),
-    .enable(core_enable),
+    .enable(core_enable || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(core_clk)
   );
@@ -121,7 +127,7 @@ module rxb_clock_control
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_gate
     rxb_clock_gate u_gate (
       .clk(clk),
-      .enable(gate_enable[b]),
+      .enable(gate_enable[b] || !bank_rst_n[b]),
       .test_enable(scan_en),
       .gated_clk(bank_clk[b])
     );
