@@ -169,8 +169,8 @@ Three faults were found later by runs of the built design, and the last table gi
    * - B-5
      - With the core behind its own clock gate, a gate-level run of the workload from an unknown start saw ``consk_valid`` high in the first cycle of reset: the gate enables reset synchronously, so the first edge in reset did not reach the core.
      - minor
-     - The port reset sets every gate enable at once.
-     - the idle-power check's gate-level workload run, sign-off gatesim of the top
+     - Each gate is held open while its reset stage is low, and the core has a reset stage of its own, which the port reset clears at once like a partition's. Setting the enables from the port reset instead failed the sign-off's reset crossing check, because an enable is then a first synchronizer stage that feeds a gate.
+     - the idle-power check's gate-level workload run, sign-off gatesim and crossings of the top
 
 The registered output-stage events and the registered clock-gate enable changed the architecture, so the
 specification and the interfaces were reviewed again by a reviewer who had no part in the design and read only

@@ -291,10 +291,10 @@ The last condition opens every gate from the ingress register, so a partition's 
 Eight cycles would cover the three row delays of the spine and the partition's four-cycle read pipeline.
 The hold is 24 cycles because a gated register keeps its value, and every pulse that a partition drives (offers, pointer results, frees, error events) must have returned to 0 before its clock stops.
 The partitions' reset registers run on the ungated trunk, so a partition always sees its reset.
-The port reset sets every gate enable at once, so the first edge in reset reaches every gated register.
+Each gate is also held open while its reset stage is low, and the port reset clears the stages at once, so the first edge in reset reaches every gated register whatever state the enables start in.
 
 The core (allocator, chain tables, schedulers and output stages) has a gate of its own at the spine centre.
-It is open while any partition's gate is open, and in the cycle after ``rx_valid`` was high, because the core allocates a flit in the cycle after it reaches the port.
+It is open while any partition's gate is open, and in the cycle after ``rx_valid`` was high, because the core allocates a flit in the cycle after it reaches the port, and it has a reset stage of its own like a partition's.
 Every command and every pulse between the core and the partitions passes while a partition's gate is open, so the core's gate is never closed on one.
 An assertion in the top checks that nothing reaches the core and no pulse leaves it while its clock is stopped.
 Registers inside both levels are also gated by their own enables, where eight or more share one.
