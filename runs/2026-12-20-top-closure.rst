@@ -84,3 +84,53 @@ passes.
 Run 9c went into a whole sign-off run, which was stopped after its crossings check when run 10 met the idle
 limit. Until then it passed lock, size, structure, design, equiv, placement, bench, coverage and crossings,
 and its rtl and gatesim checks passed every item but the stale pending rows for them.
+
+Flat timing and the routed tree
+-------------------------------
+
+The whole sign-off run of run 10 failed its reset crossing check, because the gate enables that the port
+reset set at once are first synchronizer stages that feed a gate. Run 12 resets the enables synchronously
+again and holds each gate open while its reset stage is low; the core has a reset stage of its own.
+
+Flat timing of run 10 (``scripts/flat_timing.tcl``, both netlists, the sign-off's parasitics) disagreed with
+the flow's timer at the ports. The register clock arrivals, sampled in the flat session, showed why:
+
+.. table:: Clock arrival in run 10, flat, slow corner with late derate
+
+   ===========================  ===========  ===========  ===========
+   Registers                    Mean (ps)    Min (ps)     Max (ps)
+   ===========================  ===========  ===========  ===========
+   partitions                   827.5        797.0        906.7
+   top, outside the core        853.9        836.6        871.3
+   core                         884.3        863.9        906.0
+   output stages                870.3        854.5        889.7
+   ===========================  ===========  ===========  ===========
+
+The tree stage had the top's registers within 3 ps of the partitions' on placement estimates, but after
+routing they came 45 to 65 ps later. The port budgets count from the register nearest the mean arrival of
+all registers, which the partitions' 29,000 flops set, so the consumer outputs launched late against it and
+missed setup by 62.8 ps, and ``cons*_ready`` into the late output stages missed hold by 7.2 ps at the fast
+corner. The flow's timer, which sees only the top's registers, had neither.
+
+Run 11 aims the partitions 40 ps past the top's estimated mean. Run 12 adds the reset stages above and a
+scripted ECO stage (``flow/rxb_top/eco.tcl``) that removes the hold buffers between the output buffers and
+the consumer ports (596 in run 12), which the flow's hold repair put in against the top's own mean.
+
+.. table:: Flat timing, function mode, against the flow's timer
+
+   ==================================  ===========  ===========  ===========
+   Figure                              Run 10       Run 11       Run 12
+   ==================================  ===========  ===========  ===========
+   flow setup WNS, slow corner (ps)    +8.0         +9.1         +15.3
+   flat setup, slow corner (ps)        -62.8        -26.4        +2.2
+   flat hold, fast corner (ps)         -7.2         +5.3         +5.3
+   consumer outputs, setup (ps)        -62.8        -26.4        +15.3
+   ``cons*_ready``, hold fast (ps)     -7.2         +12.1        +43.9
+   partition ``ptr_next``, setup (ps)  +56.2        +22.8        +24.4
+   partition ``rbn_data``, setup (ps)  +23.1        +20.5        +41.2
+   idle against workload               8.4%         --           7.2%
+   ==================================  ===========  ===========  ===========
+
+Runs 11 and 12 were timed flat on the flow's own extraction, run 10 on the sign-off's. The whole sign-off
+run of run 12 is recorded in ``2026-12-20-top-signoff``.
+

@@ -27,6 +27,8 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 9, gates x5, select copies         final            -25.0       -207        +50.5      --                           0       --           2026-12-20-top-closure
    rxb_top      run 9c, setup repair after hold        final            +5.3        0           +50.5      --                           0       --           2026-12-20-top-closure
    rxb_top      run 10, core clock gate                final            +8.0        0           +40.0      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 11, partitions 40 ps later         final            +9.1        0           +33.0      --                           0       --           2026-12-20-top-closure
+   rxb_top      run 12, reset stages, output ECO       final            +15.3       0           +37.2      --                           0       --           2026-12-20-top-closure
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition.
