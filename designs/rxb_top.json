@@ -62,7 +62,8 @@
       "+test=errors",
       "+test=drain",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

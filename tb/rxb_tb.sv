@@ -1156,6 +1156,39 @@ module rxb_tb;
     endcase
   endtask
 
+  // Two streaming VCs share each port, so each issues every other cycle and reads its next slot from the
+  // chain's read pointer rather than the returning one; before that, a burst right after reset fills the
+  // first slots of every chain while no consumer is ready.
+  task automatic run_shared();
+    int count[NUM_VC];
+
+    note("shared: burst on every data VC right after reset, no consumer ready");
+    ready_all(READY_NEVER);
+    model.stream_mask = data_vcs();
+    model.stream_cap = 12;
+    tick(200);
+    model.stream_mask = '0;
+    ready_all(READY_ALWAYS);
+    wait_quiet(3000, "burst drain");
+
+    note("shared: VCs 1 and 2 on port 0, 3 and 4 on port 1, 5 on port 2, all streaming");
+    for (int v = 1; v < NUM_VC; v++) config_write(REG_PORT + 8'(v), 32'(((v - 1) / 2) % NUM_PORTS));
+    wait_quiet(200, "port moves");
+    model.stream_mask = data_vcs();
+    model.stream_cap = 0;
+    tick(100);
+    for (int v = 0; v < NUM_VC; v++) count[v] = model.delivered[v];
+    tick(1500);
+    for (int v = 1; v < NUM_VC; v++) begin
+      note($sformatf("shared:   VC %0d delivered %0d", v, model.delivered[v] - count[v]));
+      if (model.delivered[v] - count[v] < 100)
+        model.fail($sformatf("shared: VC %0d delivered %0d flits in 1500 cycles", v, model.delivered[v] - count[v]));
+    end
+    model.stream_mask = '0;
+    wait_quiet(3000, "shared drain");
+    check_counters("shared");
+  endtask
+
   task automatic run_random();
     logic [31:0] value;
     int epochs;
@@ -1229,6 +1262,7 @@ module rxb_tb;
       "errors": run_errors();
       "drain": run_drain();
       "random": run_random();
+      "shared": run_shared();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     wait_quiet(2000, "end of run");
