@@ -27,3 +27,29 @@ Two faults of the script were fixed on the way: it now finds the partitions by t
 only unannotated drivers that have loads, failing when the report's list and count disagree.
 
 Not run: the flat timing of run 5's top with the partition's final layout.
+
+Final layouts of both levels (run 12)
+-------------------------------------
+
+The second flat run read the top of run 12 (commit 3ce7950) and the partition's signed-off layout, both
+from their whole sign-off folders (``make signoff`` runs the same loop), every mode at every corner.
+
+.. table:: Worst slack, flat, sign-off parasitics, run 12
+
+   =====================  ==========  =========  ===============================================================
+   Mode and corner        Setup (ps)  Hold (ps)  Worst path
+   =====================  ==========  =========  ===============================================================
+   func, SS               -13.8       +32.2      setup: ``cons3_ready`` into the port's head select copies
+   func, TT               +85.9       +17.4      hold: a partition's bus station into the next bus's station
+   func, FF               +136.0      +1.5       hold: a write station into the next row's station
+   shift, SS              +349.0      +32.2
+   shift, TT              +531.8      +17.4
+   shift, FF              +634.5      +1.5
+   =====================  ==========  =========  ===============================================================
+
+Every hold check passes, the thinnest by 1.5 ps between two write stations of the spine at the fast corner.
+Setup misses at the slow corner on the consumer ready inputs: all of the 20 worst paths run from
+``cons1_ready`` or ``cons3_ready`` into the copies of the port's head select, worst -13.8 ps on port 3, and the
+total negative slack is -194.8 ps. On the flow's own extraction the same layout gave
++2.2 ps there, so the sign-off's extraction is about 16 ps slower on these wires, and the flow's margin on
+the ready inputs has to cover that.
