@@ -180,7 +180,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=rxb_bank gds views
 	$(SIGNOFF) run signoff/rxb_bank.toml -j 4 --out $(SIGNOFF_OUT)/rxb_bank
 	$(MAKE) --no-print-directory LEVEL=rxb_top gds
-	$(SIGNOFF) run signoff/rxb_top.toml -j 4 --out $(SIGNOFF_OUT)/rxb_top
+	$(SIGNOFF) run signoff/rxb_top.toml -j 12 --out $(SIGNOFF_OUT)/rxb_top
 	for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/rxb_top BANK_SIGNOFF=$(SIGNOFF_OUT)/rxb_bank \
 	    $(PNR_RUN) scripts/flat_timing.tcl || exit 1; \
@@ -198,6 +198,7 @@ own-checks:
 	python3 scripts/vt_share.py build/rxb_top/6_final.def
 	python3 scripts/channels.py build/rxb_top/6_final.def $(BANK_VIEWS)/rxb_bank.lef
 	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/rxb_bank/report.json $(SIGNOFF_OUT)/rxb_top/report.json
+	tools/idle_power.sh
 
 # Each own check must fail on its bad inputs in tests/cases
 own-check-cases:
