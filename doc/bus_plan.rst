@@ -145,20 +145,19 @@ Slack
 
 The partition's own worst setup slack bounds its side of every bus.
 It is +8.7 ps from the flow's timer on the final extracted layout and 21.7 ps from the sign-off timing of the layout checks (Partition sign-off, first whole run), both estimates because the SRAMs have a typical-only model.
-The top figures come from the top's own timer on the partition's abstract, and each of them is an estimate.
-The routed top is the first top with a north end of 70 um and extracted top wires, and its figures are not in a run record yet.
-On it 4,337 endpoints fail, and each of them starts at ``consk_ready``, at ``ptr_next`` or ``ptr_err``, at a north-row ``scan_out`` or inside the top's ingress, credit and allocator logic.
+The flat slack of each bus comes from flat timing of both final layouts (run 12 of the top and the partition's signed-off layout, the sign-off's parasitics, function mode, slow corner), as the worst setup path through the bus's partition pins, recorded in Flat timing across both levels.
+Every figure through an SRAM rests on its typical-only model and is an estimate.
 
 =========================  ============  ==============================================================================
-Bus                        Flat slack    Best measured at the top (estimate)
+Bus                        Flat slack    Path
 =========================  ============  ==============================================================================
-write bus                  not measured  not reported alone, no worse than -57 ps (worst internal path, routed top)
-read buses, row to row     not measured  no top cell on the hop, no failing path between partitions (routed top)
-north-end crossing         not measured  no failing path from ``rbn_*`` (routed top), output registers -87 ps from ``consk_ready``
-``pr_*``                   not measured  no failing path (routed top)
-``ptr_next``, ``ptr_err``  not measured  -136 ps and -196 ps after the clock tree (runs 2 and 3), -113 ps on the routed top
-free-slot paths            not measured  no failing path (routed top)
+write bus                  +193.0 ps     worst path through any partition's ``wr_data`` pins
+read buses, row to row     +302.7 ps     worst path through any partition's ``rbs_data`` pins
+north-end crossing         +42.5 ps      row 3's ``rbn_data`` into the output rings
+``pr_*``                   +169.0 ps     worst path through any partition's ``pr_index`` pins
+``ptr_next``, ``ptr_err``  +22.0 ps      ``ptr_next`` into the core's decision registers (``ptr_err`` +40.2 ps)
+free-slot paths            +188.3 ps     worst path through any partition's ``fs_free_valid`` pins
 =========================  ============  ==============================================================================
 
-The figures after the clock tree are placement estimates from the run record Top level, first passes through global route.
-On the routed top 523 endpoints fail from ``ptr_next`` and ``ptr_err``, with a TNS of -31.6 ns.
+The only flat setup misses of the design are not on these buses: they run from ``cons1_ready`` and ``cons3_ready`` into the ports' head selects (-13.8 ps).
+The consumer outputs keep +7.8 ps, and every hold check passes, the thinnest by 1.5 ps at the fast corner.
