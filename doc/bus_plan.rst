@@ -144,7 +144,7 @@ Slack
 -----
 
 The partition's own worst setup slack bounds its side of every bus.
-It is +8.7 ps from the flow's timer on the final extracted layout and 21.7 ps from the sign-off timing of the layout checks (Partition sign-off, first whole run), both estimates because the SRAMs have a typical-only model.
+It is +10.1 ps from the flow's timer on the final extracted layout and +24.7 ps from the partition's whole sign-off run, both estimates because the SRAMs have a typical-only model.
 The flat slack of each bus comes from flat timing of both final layouts (run 12 of the top and the partition's signed-off layout, the sign-off's parasitics, function mode, slow corner), as the worst setup path through the bus's partition pins, recorded in Flat timing across both levels.
 Every figure through an SRAM rests on its typical-only model and is an estimate.
 
@@ -155,7 +155,7 @@ write bus                  +193.0 ps     worst path through any partition's ``wr
 read buses, row to row     +302.7 ps     worst path through any partition's ``rbs_data`` pins
 north-end crossing         +42.5 ps      row 3's ``rbn_data`` into the output rings
 ``pr_*``                   +169.0 ps     worst path through any partition's ``pr_index`` pins
-``ptr_next``, ``ptr_err``  +22.0 ps      ``ptr_next`` into the core's decision registers (``ptr_err`` +40.2 ps)
+``ptr_next``, ``ptr_err``  +22.0 ps      worst path through any partition's ``ptr_next`` pins (``ptr_err`` +40.2 ps)
 free-slot paths            +188.3 ps     worst path through any partition's ``fs_free_valid`` pins
 =========================  ============  ==============================================================================
 
