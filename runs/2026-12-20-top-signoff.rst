@@ -32,7 +32,9 @@ past three hours, and the run was stopped for run 12 once flat timing had shown 
 Run 12 (commit 3ce7950, recorded)
 ---------------------------------
 
-Started with ``-j 12 --record`` on run 12 at 22:37 by the system clock.
+Started with ``-j 12 --record`` on run 12 at 22:37 by the system clock; it ended at 00:40 with
+``SIGNOFF FAIL rxb_top (not signed off): 24 passed; failed: routing, ir, electrical, levels; open: mutants``,
+and wrote its 23 figures to ``runs/signoff.csv``.
 
 ::
 
@@ -52,7 +54,34 @@ Started with ``-j 12 --record`` on run 12 at 22:37 by the system clock.
   PASS  power        3 of 3 items passed
   PASS  crossings    4 of 4 items passed
 
-RESULTS_LATER
+  PASS  exceptions (3 of 3), clocks (10 of 10), constrained (19 of 19), sdc (20 of 20)
+  PASS  lvs          7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.6261 % (at most 2), 39.4 mV at u_bank5 (264.131, 351.653)
+        fail drop/VSS: 5.0331 % (at most 2), 35.2 mV at u_bank5 (263.824, 351.504)
+  PASS  macros       7 of 7 items passed
+  FAIL  routing      4 of 5 items passed
+        fail rules/Short/M5: 21799 in routing/violations.txt: _014077_ and inst:u_bank6 at 0.252 543.797 um, ...
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 509 of the die's 2542 windows; --seed draws others
+  FAIL  levels       0 of 1 items passed
+        fail rxb_bank: build/signoff/rxb_bank/report.json says PASS, but changed since: rtl/top/rxb_clock_control.sv, ...
+  PASS  goals        2 of 2 items passed
+  figures: setup_slack_ns=0.004451 hold_slack_ns=0.001476 synth_cells=42700 cell_area_um2=10964 power_mw=289.4
+
+Static drop: 5.63% on VDD and 5.03% on VSS against the top's 2%, worst over partition 5, with one ideal source
+point a bump on the M9 straps 50.4 um apart. With the partition's 0.60% and 0.65% the sum is 6.23% and 5.68%
+against 3% (``scripts/ir_sum.py``). The top's grid, or a bump model with the pad's width, has to change.
+
+Routing: 21,799 shorts on M5, each between a top net and one partition instance, at the partitions' edges,
+about one for every partition bus pin that the top connects (4,137 at partition 0 down to 1,998 at partition
+6). The router reports 0 violations on the same layout and lvs passes 7 of 7, which a short between two nets
+would fail, so the check seems to take the partitions' own pin shapes for obstructions. That is not proven,
+and the item stands as pending with a reason that starts with ``tool:``.
+
+Levels: the partition's whole run says PASS on its unchanged layout, but its bench compiles the top's RTL,
+which changed after it, so the top reads that PASS as stale. The partition's whole run was not repeated.
 
 Slack passes in both modes at every corner, with the partitions timed by their views. The project's own
 flat timing of the same layouts (``2026-12-20-flat-timing``) misses setup by 13.8 ps on the consumer ready
