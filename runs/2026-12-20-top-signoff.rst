@@ -74,11 +74,13 @@ Static drop: 5.63% on VDD and 5.03% on VSS against the top's 2%, worst over part
 point a bump on the M9 straps 50.4 um apart. With the partition's 0.60% and 0.65% the sum is 6.23% and 5.68%
 against 3% (``scripts/ir_sum.py``). The top's grid, or a bump model with the pad's width, has to change.
 
-Routing: 21,799 shorts on M5, each between a top net and one partition instance, at the partitions' edges,
-about one for every partition bus pin that the top connects (4,137 at partition 0 down to 1,998 at partition
-6). The router reports 0 violations on the same layout and lvs passes 7 of 7, which a short between two nets
-would fail, so the check seems to take the partitions' own pin shapes for obstructions. That is not proven,
-and the item stands as pending with a reason that starts with ``tool:``.
+Routing: 21,799 shorts on M5, each between a top net and one partition instance, at the partitions' edges
+(4,137 at partition 0 down to 1,998 at partition 6). Read against the final DEF, every one of them pairs a net
+with the partition that the same net connects to, at that partition's bus pin (``_014077_`` is the net of
+``u_bank6/rbn_data[0]``). The router reports 0 violations on the same layout and lvs passes 7 of 7, which a
+short between two nets would fail, so the check seems to take the partitions' own pin shapes for
+obstructions. The item stands as pending with a reason that starts with ``tool:``, and the router's report
+stands in.
 
 Levels: the partition's whole run says PASS on its unchanged layout, but its bench compiles the top's RTL,
 which changed after it, so the top reads that PASS as stale. The partition's whole run was not repeated.
