@@ -55,8 +55,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # Port budgets against the mean clock arrival
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The budgets count from the mean arrival at the top's own registers. A flat session also holds the
+# partitions' registers, so flat timing names the top register nearest that mean in port_reference_pin.
+if {[info exists ::port_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    source /opt/signoff/sdc.tcl
+    set outside [at_mean_arrival clk]
+}
 
 # Link ingress and credit return
 set_input_delay {*}$outside -min 0 $ingress
