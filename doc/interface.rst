@@ -265,6 +265,12 @@ Both can be set for one read.
 After reset each bank's map holds every index free except 0 to TAILS_PER_BANK - 1, which hold the initial tails.
 While a partition's ``rst_n`` is low it ignores every input and holds ``ptr_valid``, ``fs_offer_valid``, ``fs_freed``, ``err_*`` and ``rbn_valid`` at 0.
 
+The top keeps one spare slot, which the next accepted flit takes as its next pointer and the new tail of its chain, and it refills the spare from the offers in the same cycle.
+It takes the banks in turn.
+After a slot of bank b the next spare comes from the lowest bank above b that has an offer, or else from the lowest bank that has one, and after a reset the first comes from the lowest bank that has one.
+A bank holds up to six offers and renews one within five cycles of a take, so while the pool holds fewer than 64 flits every bank has an offer.
+Successive allocations then take their spare slots from successive banks (b, b + 1, and so on, modulo 8).
+
 Where requests meet
 -------------------
 

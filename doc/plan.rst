@@ -644,6 +644,9 @@ Verification
 ------------
 
 The testbench is self-checking at the top, against a transaction-level reference model, and checks every VC's order and data, the credit rule and the error counters.
+It also checks every write into the pool at the SRAM models, which belong to the testbench in RTL and in gate-level simulation.
+A flit must write the four data SRAMs and the meta SRAM of one bank at one edge and one index, in the tail slot of its chain, with its data, its VC and type in the meta word, 0 in bits [63:60], and a next pointer that names the slot of the chain's next flit.
+While the pool holds fewer than 64 flits, the spare slots of successive allocations must come from successive banks, as Chatham-RXB Interfaces, section Partition ports, gives.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +687,7 @@ The testbench is self-checking at the top, against a transaction-level reference
      - every control output known from the fourth edge of reset, every flit delivered
    * - bound
      - After a reset for each consumer port, VCs 1 and 2 are moved to that port, and one flit goes into each of the eight banks (the j-th flit of VC 2 after a reset lands in bank j, that of VC 1 in bank 4 + j), each after 40 idle cycles.
-     - ``FIGURE bound_cycles`` at most 13, counted from the edge that samples ``rx_valid`` to the edge at which the consumer first samples ``consk_valid``
+     - ``FIGURE bound_cycles`` at most 13, counted from the edge that samples ``rx_valid`` to the edge at which the consumer first samples ``consk_valid``, and no clock edge at any SRAM model in the last 8 cycles of each idle wait
    * - ports
      - VC 0 with RESERVE 96 and BORROW 0 behind a stalled port. VC 0 moved to each port in turn, where its responses and that port's data VC fill the stalled port and then drain, first at full ready and then under random ready. Each data VC on each port, with a stalled burst and a later one.
      - VC 0 holds exactly 96 responses, no VC gets more than 4 flits in a row while the other VC of its port holds 8 or more, every flit exactly once and in order
@@ -695,15 +698,16 @@ The testbench is self-checking at the top, against a transaction-level reference
 The sign-off bench takes twelve runs at most, so bound, ports and portmove run after idle, shared and drain
 in the same simulations (``+test=idle,bound``, ``+test=shared,ports``, ``+test=drain,portmove``), each from a
 reset of its own.
-The bound run checks the gate enables themselves only where the clock gate probe of the top unit tests is
-compiled in (``tests/top/run_bound.sh``), because the sign-off bench and the gate-level run see the ports
-alone.
+The sign-off bench and the gate-level run see the ports and the SRAM models alone, so the bound run sees
+each partition's gate at the clock pins of that partition's SRAMs. It checks the gate enables themselves,
+the core's included, only where the clock gate probe of the top unit tests is compiled in
+(``tests/top/run_bound.sh``).
 
 Logic that no port observes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Some registers and conditions change no output of the top in any run, so no test can tell them apart.
-They are listed here with the job each one does.
+Some registers and conditions change no output of the top in any run, so no test at the ports can tell them apart.
+They are listed here with the job each one does, and with the check at the SRAM models where one sees them.
 
 .. list-table::
    :header-rows: 1
@@ -714,13 +718,13 @@ They are listed here with the job each one does.
    * - fresh-read flag at the partition's meta access stage
      - Enables the check-bit delay line to shift in a cycle that read a meta word. The valid bits of the line shift in every cycle and a read takes the stage that its row sets, so the data of every read is the same with the line loading in every cycle. The flag saves the power of those loads.
    * - VC field of the meta word
-     - Written with the flit, covered by the meta word's code and carried on the read bus to the north end. The output stage takes the VC of an arrival from the in-flight record, and the bus VC is compared with it only by a simulation assertion, so the field is a check that has no outcome at a port.
+     - Written with the flit, covered by the meta word's code and carried on the read bus to the north end. The output stage takes the VC of an arrival from the in-flight record, and the bus VC is compared with it only by a simulation assertion, so the field is a check that has no outcome at a port. The testbench checks the field as it is written into the meta SRAM.
    * - valid of a row-3 bus station
      - Clears the station's data register in the cycle after a flit, so that an idle bus slot carries zeros. At the north end the output stages take arrivals from the in-flight records, and the bus valid feeds only a simulation assertion. A station that loads in every cycle carries the same zeros, so the valid saves power there.
    * - bank rotation of the spare slot
-     - Chooses which bank's offered slot becomes the next spare. Any choice is correct and every row has the same latency, so the choice only moves bank conflicts and shows in throughput, not at a port.
+     - Chooses which bank's offered slot becomes the next spare, in the order that Chatham-RXB Interfaces, section Partition ports, gives. Every row has the same latency, so the order only moves bank conflicts and shows in throughput, not at a port. The testbench checks it through the next pointers written into the meta SRAMs.
    * - test enable of a clock gate
-     - Opens the gate while ``scan_en`` is high. With the enable inverted a gate stays open in functional operation, which costs power only.
+     - Opens the gate while ``scan_en`` is high. With the enable inverted a gate stays open in functional operation, which costs power only. The bound run sees such a gate at its partition's SRAM models, whose clocks must be still at the end of each idle wait.
    * - asynchronous clear of the core's reset stage
      - Opens the core's gate from the first instant of a port reset. Without it the stage falls at the first edge in reset, so the core resets one edge later and its outputs are still known from the fourth edge, as Chatham-RXB Interfaces, section Reset, requires. It shows only from an unknown start state, which the four-state run covers.
    * - reset value of the tail entry of a VC's first chain

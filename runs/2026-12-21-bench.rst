@@ -156,3 +156,92 @@ control logic) in 266 s.
 The CI recipe then ran its bench step beside the other steps, which run in turn. On a clean clone of commit
 ``553d250`` with an empty home all nine steps passed, the bench step in 1,051 s and the recipe in the same
 time, 17.5 minutes, against 1,388 s (23.1 minutes) on commit ``ea77a55`` with every step in turn.
+
+Checks at the SRAM models
+-------------------------
+
+The eight survivors of the all draw change no output of the top, but three of them change what a
+partition writes into its SRAMs or when its SRAMs are clocked. Mutant 14 inverts bit 3 of the VC that
+``u_bank2`` writes into the meta word, mutant 16 keeps bank 2 out of the spare slot's rotation while a bank
+above the last choice has an offer, and mutant 18 inverts the test enable of partition 2's gate, so that
+its clock runs while the block is idle. The SRAM models belong to the testbench and stand for the macros
+in gate-level simulation as well, so a check on their pins needs no name inside the design.
+
+Each model now registers its ``%m`` once with the watch hook in ``rxb_sram_fault_pkg`` and reports every
+clock edge and every write. The testbench gathers the writes of one edge by bank and checks each flit's
+write against the reference model: all five SRAMs of one bank at one index, the tail slot of the flit's
+chain, the data words with any injected error, and the meta word's VC, type, next pointer and zero bits.
+The next pointer of each flit names the slot of its chain's next flit, and while the pool holds fewer than
+64 flits, successive allocations must take their spare slots from successive banks. That order is what
+``rxb_alloc`` implements, and Chatham-RXB Interfaces, section Partition ports, now states it, because no
+document gave an order before. The bound run also requires that no SRAM model sees a clock edge in the
+last 8 of its 40 idle cycles before each flit. The gates closed by idle cycle 26 in every case, since
+``+gate_idle=34`` passes and ``+gate_idle=33`` fails all 32 waits.
+
+The checks were seen to fail on bad inputs and on mutants of the draw. ``+gate_idle=20`` gave 32 failures
+(``SRAM clocks of banks 11111111 still running after 20 idle cycles``), and ``+meta_flip=N``, which inverts
+one meta bit as the checks see it, gave these first lines:
+
+::
+
+  +meta_flip=49  [50] ERROR bank 0 index 0: VC 0 flit 1: meta word holds VC 1
+  +meta_flip=47  [50] ERROR bank 0 index 0: VC 0 flit 1: meta word holds type 0, expected 1
+  +meta_flip=60  [50] ERROR bank 0 index 0: VC 0 flit 1: meta bits [63:60] are 0001
+  +meta_flip=40  [98] ERROR bank 0 index 3: VC 0 flit 5: written in slot 3, the tail of chain 0 is 19
+  +meta_flip=44  [62] ERROR allocation 2 took its spare slot from bank 0 after bank 1, expected bank 2
+
+In a local build of the mutant check's mutated RTL (build/local/mut), mutants 14 and 91 failed on the VC
+field, 16 on the rotation, 18 on the SRAM clocks of bank 2, 20 and 21 on the grouping of one edge's
+writes, 117 on a write of a flit that was never accepted, and 5 and 12 on the tail slot. A model built
+under another name failed the registration check at the first reset. All 12 runs still pass from a zero
+start, from all ones, and from random starts with seeds 1, 2 and 4.
+
+.. table:: CI step ``--only lock,design,bench,coverage,mutants -j 4``, before and after
+
+   ==============================  ==========================  ==========================
+   Item                            Before (mut0)               After (mut1)
+   ==============================  ==========================  ==========================
+   bench                           15 of 15                    15 of 15
+   lines                           99.689% (1,284 of 1,288)    99.689% (1,284 of 1,288)
+   branches                        98.554% (409 of 415)        98.554% (409 of 415)
+   mutants, all draw               22 of 30 (73.3%)            25 of 30 (83.3%)
+   mutants, control draw           19 of 20 (95.0%)            20 of 20 (100%)
+   mutant check, wall              908 s                       750 s
+   simulation time, all runs       2.1 s                       2.4 s
+   ==============================  ==========================  ==========================
+
+In mut1 the reset run caught 14, 16 and 91, and ``idle,bound`` caught 18. The all draw stays below its
+85%. The five survivors left change neither an output nor an SRAM pin:
+
+* 6 (``rxb_clock_control.sv:111``, ``core_rst_n`` never reset). The stage only opens the core's gate at
+  the fall (``rxb_clock_control.sv:121``). The gate is closed only while the core is idle, and
+  then every core output is already at its reset value and the core resets at the second edge. The
+  mutant check starts from all ones, where ``core_enable`` is 1, so no run reaches the difference.
+* 8 (``rxb_bus_station.sv:41``, ``north_valid`` of ``u_bank7`` bus 3 stuck at 1). The station then loads
+  in every cycle, and the merged data is 0 on an idle bus. ``north_valid`` reaches only the assertions at
+  ``rxb_core.sv:1121`` and ``:1129``.
+* 9 (``rxb_bank_read.sv:127``, ``meta_fresh_q`` inverted). It changes only the enables of delay stages 1
+  to 3. A normal read's word is shifted by its own pointer read's valid, and a fresh read takes stage 0,
+  which loads in every cycle (``rxb_bank_read.sv:190``).
+* 25 (reset value of ``tail_q[0]``, bit 9). ``tail_q`` is read only at ``rxb_core.sv:932``, where chain 0
+  is read at VC 0's fourth allocation, after its first has replaced the entry at ``rxb_core.sv:854``.
+* 30 (``rxb_core.sv:398``, one bit of ``chain_bank_port[20]`` stuck at 1). ``chain_bad[20]`` is used only
+  together with ``chain_arriving`` or ``chain_bank_port`` (``rxb_core.sv:400`` and ``:410``), so it
+  decides only for a fresh return of chain 20, and then no pointer read of its bank was issued in that
+  cycle that could raise ``ptr_err``.
+
+The partition's bench compiles the same models and testbench, so ``signoff run signoff/rxb_bank.toml
+--only bench,coverage,mutants -j 4`` was run again (build/signoff/mutbank). It passed bench (14 of 14),
+coverage (lines and branches 100%) and mutants (29 of 30, and 19 of 20 in control logic), as before.
+
+The gatesim check then ran on the final layouts of commit ``58a1f58`` (run 22's flow) at both levels,
+``signoff run signoff/rxb_top.toml --only gatesim`` and the same for ``rxb_bank``, and passed 24 of 24 and
+22 of 22 items, so the models report under their netlist names too, where Verilator prints the bank
+netlist's escaped name ``\u_meta_sram.u_macro`` as ``u_meta_sram.u_macro``, as the fault hook already
+relies on.
+
+From a random start in RTL (``+verilator+rand+reset+2`` with seeds 3, 5 and 7) every run stops at time 0
+on a partition assertion (``data SRAM write and read in one cycle``, ``index freed twice in one cycle``),
+with the bench of commit ``503f050`` as well. Those assertions are not held off before the first reset.
+The gatesim check's random starts use netlists, which carry no assertions, so it is not affected; the
+weakness stays open.

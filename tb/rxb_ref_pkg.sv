@@ -49,6 +49,22 @@ package rxb_ref_pkg;
     int seq;
   } rxb_flit_t;
 
+  // One accepted flit as a bank must store it, with its allocation number since the last reset
+  typedef struct packed {
+    logic [511:0] data;
+    logic [511:0] mask;
+    logic [3:0] vc;
+    logic [1:0] kind;
+    logic [1:0] inject;
+    logic light;
+    int seq;
+    int order;
+  } rxb_stored_t;
+
+  // Pool occupancy below which every bank has an offer ready, so that the spare slots of
+  // successive allocations come from successive banks
+  localparam int ROTATION_HELD = 64;
+
   // cycle count, advanced by the bench at every rising edge
   int cycle;
 
@@ -130,12 +146,24 @@ package rxb_ref_pkg;
     int streak_backlog;
     int streak_worst;
 
+    // flits accepted and not yet written, by data word 1 (bits [191:128]) or by response tag
+    rxb_stored_t pool_data[longint];
+    rxb_stored_t pool_response[longint];
+    int allocations;
+    int pool_writes;
+    logic [SLOT_BITS-1:0] chain_tail[NUM_CHAINS];
+    int spare_bank[int];
+    bit spare_light[int];
+    int rotation_pairs;
+
     int errors;
 
     // Set every field, because a gate-level run starts the bench's variables at random.
     function new();
       errors = 0;
       next_tag = 1;
+      pool_writes = 0;
+      rotation_pairs = 0;
       stream_mask = '0;
       stream_percent = 100;
       stream_cap = 0;
@@ -204,6 +232,12 @@ package rxb_ref_pkg;
       batches = 0;
       response_value.delete();
       response_status.delete();
+      pool_data.delete();
+      pool_response.delete();
+      allocations = 0;
+      for (int c = 0; c < NUM_CHAINS; c++) chain_tail[c] = initial_tail(c);
+      spare_bank.delete();
+      spare_light.delete();
     endfunction
 
     // Read or write one register as the decoder does
@@ -290,11 +324,14 @@ package rxb_ref_pkg;
     // Decide what the design does with a flit that the link sends now
     function void link_sent(input rxb_flit_t flit);
       rxb_flit_t expected;
+      rxb_stored_t stored;
+      logic [1:0] injected;
       logic [7:0] status;
       logic [31:0] result;
       bit exact;
       int v;
       v = int'(flit.vc);
+      injected = 2'b00;
 
       // drop without credit or on a VC that does not exist
       if (v >= NUM_VC || link_credit[v] == 0) begin
@@ -330,12 +367,105 @@ package rxb_ref_pkg;
         expected.err = 2'b00;
         if (inject != 0) begin
           expected.err = (inject == 2) ? 2'b10 : 2'b01;
+          injected = 2'(inject);
           inject = 0;
         end
         if (flit.err != 2'b00) expected.err = flit.err;
       end
       expect_flits[expect_key(v, expect_tail[v])] = expected;
       expect_tail[v]++;
+
+      // the write that the pool owes for this flit
+      allocations++;
+      stored.data = expected.data;
+      stored.mask = expected.mask;
+      stored.vc = flit.vc;
+      stored.kind = flit.kind;
+      stored.inject = injected;
+      stored.light = (committed_flits() < ROTATION_HELD);
+      stored.seq = expected.seq;
+      stored.order = allocations;
+      if (v == 0) pool_response[longint'(expected.data[127:64])] = stored;
+      else pool_data[longint'(expected.data[191:128])] = stored;
+    endfunction
+
+    // Check one write of a bank's five SRAMs against the flit it must hold. The meta word holds
+    // the VC in [52:49], the type in [48:47], the next pointer in [46:36] and zeros in [63:60].
+    // The slot is the tail of the flit's chain, the next pointer the spare slot that becomes its
+    // new tail, and while the pool is nearly empty each allocation's spare comes from the bank
+    // after the previous one's.
+    function void pool_write(input int bank, input logic [7:0] index, input logic [511:0] data,
+                             input logic [63:0] meta);
+      rxb_stored_t stored;
+      logic [511:0] flip;
+      logic [SLOT_BITS-1:0] slot;
+      logic [SLOT_BITS-1:0] next;
+      int chain;
+      string what;
+
+      pool_writes++;
+      slot = {3'(bank), index};
+      what = $sformatf("bank %0d index %0d", bank, index);
+
+      // find the flit by its data
+      if (data[511:128] == '0) begin
+        if (!pool_response.exists(longint'(data[127:64]))) begin
+          fail($sformatf("%s: written with a response to no accepted request (tag %0d)", what, data[127:64]));
+          return;
+        end
+        stored = pool_response[longint'(data[127:64])];
+        pool_response.delete(longint'(data[127:64]));
+      end else begin
+        if (!pool_data.exists(longint'(data[191:128]))) begin
+          fail($sformatf("%s: written with a flit that was never accepted or is written twice", what));
+          return;
+        end
+        stored = pool_data[longint'(data[191:128])];
+        pool_data.delete(longint'(data[191:128]));
+      end
+      what = $sformatf("%s: VC %0d flit %0d", what, stored.vc, stored.seq);
+
+      // data words, with an injected data error
+      flip = '0;
+      if (stored.inject == 2'b01) flip[0] = 1'b1;
+      if (stored.inject == 2'b10) flip[1:0] = 2'b11;
+      if (((data ^ stored.data ^ flip) & stored.mask) != '0) fail($sformatf("%s: data words differ from the flit", what));
+
+      // meta fields
+      if (meta[63:60] != 4'b0000) fail($sformatf("%s: meta bits [63:60] are %b", what, meta[63:60]));
+      if (meta[52:49] != stored.vc) fail($sformatf("%s: meta word holds VC %0d", what, meta[52:49]));
+      if (meta[48:47] != stored.kind) fail($sformatf("%s: meta word holds type %0d, expected %0d", what, meta[48:47], stored.kind));
+
+      // slot and next pointer of the chain, undoing an injected pointer error
+      chain = 4 * int'(stored.vc) + (stored.seq - 1) % 4;
+      if (slot != chain_tail[chain])
+        fail($sformatf("%s: written in slot %0d, the tail of chain %0d is %0d", what, slot, chain, chain_tail[chain]));
+      next = meta[46:36];
+      if (stored.inject == 2'b11) next[0] = !next[0];
+      chain_tail[chain] = next;
+
+      // bank of each allocation's spare slot
+      spare_bank[stored.order] = int'(slot_bank(next));
+      spare_light[stored.order] = stored.light;
+      rotation_step(stored.order - 1);
+      rotation_step(stored.order);
+    endfunction
+
+    // Check the spare of allocation order + 1 against that of allocation order
+    function void rotation_step(input int order);
+      int expected;
+      if (!spare_bank.exists(order) || !spare_bank.exists(order + 1)) return;
+      if (!spare_light[order] || !spare_light[order + 1]) return;
+      rotation_pairs++;
+      expected = (spare_bank[order] + 1) % NUM_BANKS;
+      if (spare_bank[order + 1] != expected)
+        fail($sformatf("allocation %0d took its spare slot from bank %0d after bank %0d, expected bank %0d",
+                       order + 1, spare_bank[order + 1], spare_bank[order], expected));
+    endfunction
+
+    // Flits accepted since the last reset and not yet written
+    function int pool_owed();
+      return pool_data.num() + pool_response.num();
     endfunction
 
     // Check one flit accepted by consumer port
@@ -434,6 +564,13 @@ package rxb_ref_pkg;
 
     function int held(input int v);
       return accepted[v] - delivered[v];
+    endfunction
+
+    function int committed_flits();
+      int sum;
+      sum = 0;
+      for (int v = 0; v < NUM_VC; v++) sum += held(v);
+      return sum;
     endfunction
 
     function longint expect_key(input int v, input int position);

@@ -153,6 +153,73 @@ module rxb_tb;
     end
   end
 
+  // Check every write into the pool at the SRAM models. One flit writes the four data SRAMs and
+  // the meta SRAM of its bank at one edge and one index. Edges in reset are skipped, because a
+  // write in flight at the fall belongs to a flit that the reset has already discarded.
+  // +meta_flip=N inverts bit N of every meta word as the checks see it, to show that they fail.
+  int meta_flip;
+
+  always @(negedge clk) begin
+    rxb_sram_fault_pkg::sram_write_t entry;
+    logic [511:0] bank_data [NUM_BANKS];
+    logic [63:0] bank_meta [NUM_BANKS];
+    logic [7:0] bank_index [NUM_BANKS];
+    logic [4:0] bank_roles [NUM_BANKS];
+    bit bank_split [NUM_BANKS];
+    int id;
+    int bank;
+    int role;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_roles[b] = '0;
+      bank_split[b] = 0;
+      bank_index[b] = '0;
+      bank_data[b] = '0;
+      bank_meta[b] = '0;
+    end
+    while (rxb_sram_fault_pkg::watch_writes.size() != 0) begin
+      entry = rxb_sram_fault_pkg::watch_writes.pop_front();
+      if (rst_n !== 1'b1 || model == null) continue;
+      id = entry.model_id;
+      bank = rxb_sram_fault_pkg::watch_bank[id];
+      role = rxb_sram_fault_pkg::watch_role[id];
+      if (bank < 0 || role < 0) begin
+        model.fail($sformatf("write into SRAM model %s, whose bank or word is unknown", rxb_sram_fault_pkg::watch_name[id]));
+        continue;
+      end
+      if (bank_roles[bank] != '0 && entry.address != bank_index[bank]) bank_split[bank] = 1;
+      bank_roles[bank][role] = 1'b1;
+      bank_index[bank] = entry.address;
+      if (role == 4) bank_meta[bank] = entry.data[63:0];
+      else bank_data[bank][128 * role +: 128] = entry.data;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (bank_roles[b] == '0) continue;
+      if (bank_roles[b] != 5'b11111 || bank_split[b])
+        model.fail($sformatf("bank %0d: SRAMs %b written at one edge, %s", b, bank_roles[b],
+                             bank_split[b] ? "at different indices" : "expected all five"));
+      else begin
+        if (meta_flip >= 0 && meta_flip < 64) bank_meta[b][meta_flip] = !bank_meta[b][meta_flip];
+        model.pool_write(b, bank_index[b], bank_data[b], bank_meta[b]);
+      end
+    end
+  end
+
+  // Check that every bank's five SRAM models report to the watch hook
+  task automatic check_watch();
+    int seen [NUM_BANKS];
+    for (int b = 0; b < NUM_BANKS; b++) seen[b] = 0;
+    for (int id = 0; id < rxb_sram_fault_pkg::watch_count; id++) begin
+      int bank;
+      int role;
+      bank = rxb_sram_fault_pkg::watch_bank[id];
+      role = rxb_sram_fault_pkg::watch_role[id];
+      if (bank < 0 || role < 0) model.fail($sformatf("SRAM model %s shows no bank or word", rxb_sram_fault_pkg::watch_name[id]));
+      else seen[bank] |= 1 << role;
+    end
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (seen[b] != 5'b11111) model.fail($sformatf("bank %0d: SRAM models %b report to the watch hook, expected all five", b, seen[b]));
+  endtask
+
   // Stop a run that hangs
   initial begin
     int limit;
@@ -260,6 +327,7 @@ module rxb_tb;
     note($sformatf("%s: reset, NUM_VC %0d, usable pool %0d", test, NUM_VC, USABLE));
     tick(4);
     apply_reset(6, 0);
+    check_watch();
     wait_credits_full(80, "first batches after reset");
   endtask
 
@@ -1268,16 +1336,33 @@ module rxb_tb;
   endfunction
 
   // Leave the link idle and every port empty long enough for every clock gate to close. A partition's
-  // gate closes about 27 cycles after its last command, and the core's with the last of them.
+  // gate closes about 27 cycles after its last command, and the core's with the last of them. The
+  // partition clocks are also seen at the clock pins of the SRAM models, which must have no edge in
+  // the last CLOCK_STILL cycles of the wait.
+  localparam int CLOCK_STILL = 8;
+  int clocks_stopped;
+
   task automatic wait_gates_closed(input string what);
     int waited;
+    int edges [rxb_sram_fault_pkg::WATCH_MAX];
+    logic [NUM_BANKS-1:0] running;
     wait_quiet(300, what);
     waited = 0;
     while (any_port_valid() && waited < 100) begin
       tick();
       waited++;
     end
-    tick(gate_idle);
+    tick((gate_idle > CLOCK_STILL) ? gate_idle - CLOCK_STILL : 0);
+    for (int id = 0; id < rxb_sram_fault_pkg::watch_count; id++) edges[id] = rxb_sram_fault_pkg::watch_edges[id];
+    tick(CLOCK_STILL);
+    running = '0;
+    for (int id = 0; id < rxb_sram_fault_pkg::watch_count; id++)
+      if (rxb_sram_fault_pkg::watch_edges[id] != edges[id] && rxb_sram_fault_pkg::watch_bank[id] >= 0)
+        running[rxb_sram_fault_pkg::watch_bank[id]] = 1'b1;
+    if (running != '0)
+      model.fail($sformatf("%s: SRAM clocks of banks %b still running after %0d idle cycles", what, running, gate_idle));
+    else
+      clocks_stopped++;
     if (probe_edges != 0 && gates_open != '0)
       model.fail($sformatf("%s: clock gates %b still open after %0d idle cycles", what, gates_open, gate_idle));
   endtask
@@ -1293,6 +1378,7 @@ module rxb_tb;
 
     worst = 0;
     checked = 0;
+    clocks_stopped = 0;
     if (!$value$plusargs("gate_idle=%d", gate_idle)) gate_idle = 40;
     if (!$value$plusargs("bound_limit=%d", bound_limit)) bound_limit = 13;
     note($sformatf("bound: one flit into each bank for each port after %0d idle cycles, at most %0d cycles",
@@ -1332,8 +1418,10 @@ module rxb_tb;
       end
       note($sformatf("bound: port %0d, banks 0 to 7:%s cycles", port, line));
     end
+    note($sformatf("bound: every partition clock seen stopped at its SRAM models before %0d of %0d flits",
+                   clocks_stopped, NUM_PORTS * NUM_BANKS));
     if (checked != 0) note($sformatf("bound: every clock gate seen closed before each of %0d flits", checked));
-    else note("bound: gate enables not visible in this build, so the idle wait alone stands for them");
+    else note("bound: gate enables not visible in this build, so the core's gate is not checked");
     $display("FIGURE bound_cycles %0d", worst);
   endtask
 
@@ -1573,6 +1661,7 @@ module rxb_tb;
     end
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("meta_flip=%d", meta_flip)) meta_flip = -1;
     void'($urandom(seed));
     start();
 
@@ -1615,6 +1704,10 @@ module rxb_tb;
     end
     wait_quiet(2000, "end of run");
     tick(40);
+    note($sformatf("pool: %0d writes checked at the SRAM models, %0d spare slot pairs in rotation",
+                   model.pool_writes, model.rotation_pairs));
+    if (model.pool_owed() != 0) model.fail($sformatf("pool: %0d accepted flits never written", model.pool_owed()));
+    if (model.pool_writes == 0 || model.rotation_pairs == 0) model.fail("pool: the write checks saw nothing to check");
     note($sformatf("%s: %0d flits delivered, %0d dropped on purpose, %0d errors",
                    test, model.delivered_total, model.dropped_sent, model.errors));
     $display("FIGURE cycles %0d", cycle);

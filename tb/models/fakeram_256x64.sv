@@ -9,11 +9,16 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [256];
+  int watch_id;
+
+  // report to the testbench's watch hook
+  initial watch_id = rxb_sram_fault_pkg::watch_register($sformatf("%m"));
 
   // One port with registered read data. A write stores wd_in as it is and shows it on
   // rd_out (write-first), unlike the kit's model, which ORs it into the old word. rd_out
   // holds while ce_in is low. A read passes through the fault hook of rxb_sram_fault_pkg.
   always_ff @(posedge clk) begin
+    rxb_sram_fault_pkg::watch_edge(watch_id, ce_in && we_in, addr_in, 128'(wd_in));
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
