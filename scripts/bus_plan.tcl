@@ -466,6 +466,7 @@ if {$step eq "timing"} {
 
   # Read the cells of the corner and the SRAMs
   source [file join [file dirname [info script]] corner_libs.tcl]
+  source [file join [file dirname [info script]] top_reference.tcl]
   read_corner_libs $corner
 
   # Link both levels and annotate the top and every partition copy
@@ -514,6 +515,13 @@ if {$step eq "timing"} {
   if {$loaded > 0 || $partial > 0} {
     fail "$loaded loaded drivers without parasitics and $partial only partly annotated"
   }
+
+  # Take the port budgets' reference among the top's own registers, as flat timing does
+  lassign [find_top_reference] ::port_reference_pin arrival offset count
+  if {$count < 1000} {
+    fail "only $count top register clock pins found"
+  }
+  puts [format "bus plan: reference %s, %.1f ps from the mean of %d top registers" $::port_reference_pin $offset $count]
 
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1

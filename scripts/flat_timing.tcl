@@ -77,34 +77,14 @@ if {$loaded > 0 || $partial > 0} {
   fail "$loaded loaded drivers without parasitics and $partial only partly annotated"
 }
 
-# Find the top register nearest the mean clock arrival of the top's registers
-# The top's port budgets count from that mean, which the top's sign-off finds among the top's registers
-# alone, since the partitions are abstracts there. Here the partitions' registers would set the mean and
-# a partition register would become the reference, so the same choice is made with the partitions left
-# out. Each arrival is midway between early and late, with the constraints' derates.
-create_clock -name clk -period 941 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set arrivals {}
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  set name [get_full_name $pin]
-  if {[string match u_bank*/* $name]} continue
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} continue
-  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  dict set arrivals $name [expr {($early + $late) / 2.0}]
+# Take the port budgets' reference among the top's own registers
+source [file join [file dirname [info script]] top_reference.tcl]
+lassign [find_top_reference] ::port_reference_pin arrival offset count
+if {$count < 1000} {
+  fail "only $count top register clock pins found"
 }
-if {[dict size $arrivals] < 1000} {
-  fail "only [dict size $arrivals] top register clock pins found"
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set ranked [lsort -real -index 0 [lsort -index 1 [lmap {name time} $arrivals {list [expr {abs($time - $mean)}] $name}]]]
-set ::port_reference_pin [lindex $ranked 0 1]
 puts [format "reference: %s at %.1f ps, %.1f ps from the mean of %d top registers" $::port_reference_pin \
-  [dict get $arrivals $::port_reference_pin] [lindex $ranked 0 0] [dict size $arrivals]]
+  $arrival $offset $count]
 
 # Read the top's constraints with a built tree
 set ::env(SIGNOFF_MODE) $mode
