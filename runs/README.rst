@@ -40,6 +40,7 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 20, chains end at scan_out         final            -6.2        -24.5       +37.0      --                           0       --           2026-12-21-top-closure
    rxb_top      run 21, slew repair after repairs      hold stage       --          --          --         --                           6,194   --           2026-12-21-top-closure
    rxb_top      run 22, stronger slow-edge buffers     final            -11.2       -39.6       +24.4      --                           0       --           2026-12-21-top-slew
+   rxb_top      run 23, VC entries beside pins         final            -43.5       -5,099      -4.5       --                           --      --           2026-12-21-flat-reference
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition. Release 1.0 is run
