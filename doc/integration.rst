@@ -101,28 +101,29 @@ The block's tree is built to these targets:
 * the block's own registers within 20 ps of the mean latency of the partitions' registers
 * the port registers within the sign-off's spread of each other, because every port budget counts from the registers' mean arrival
 
-The clock report of release 1.0's final layout (``scripts/clock_report.tcl``), on the flow's own extraction,
-gives these arrivals after the ``clk`` pin:
+The clock report of the final layout of commit ``474bf55`` (``scripts/clock_report.tcl``), on the flow's own
+extraction, gives these arrivals after the ``clk`` pin:
 
 ===============================  ======================  ======================
 Clock pins                       Slow corner (ps)        Fast corner (ps)
 ===============================  ======================  ======================
-block's port registers           801.2 to 838.0          451.4 to 487.3
-block's registers, mean          816.3                   462.6
-partitions' registers, mean      811.0                   461.8
-partition clock pins             435.4 to 452.4          249.0 to 269.6
+block's port registers           804.8 to 844.3          451.1 to 492.1
+block's registers, mean          819.2                   465.1
+partitions' registers, mean      813.4                   463.5
+partition clock pins             438.1 to 451.2          251.2 to 271.3
 ===============================  ======================  ======================
 
 Balance your own launch and capture registers to the mean arrival of the block's registers.
-The port registers lie within 23.1 ps of their own mean at the slow corner and 24.4 ps at the fast one, and
-the block's registers meet the partitions' within 5.3 ps and 0.9 ps.
-The partition clock pins spread over 17.0 ps at the slow corner and 20.6 ps at the fast one, against their
+The port registers lie within 26.4 ps of their own mean at the slow corner and 26.7 ps at the fast one, and
+the block's registers meet the partitions' within 5.8 ps and 1.6 ps.
+The partition clock pins spread over 13.1 ps at the slow corner and 20.1 ps at the fast one, against their
 target of 15 ps, and the flat timing of the buses in Chatham-RXB Bus Plan, section Slack, includes that skew.
-These are arrivals without derates. Where your timing counts the block's port budgets from a register at
-the mean arrival of every register, the partitions' registers set that mean; such a reference shares less of
-the port registers' clock path than one of the block's own registers does, so less of the 5% derates is
-given back (27.3 ps against 54.7 ps at ``cons2_vc[0]`` in release 1.0), and the consumer outputs then miss in
-flat timing (section Open).
+These are arrivals without derates. The block's port budgets count from the register nearest the mean
+arrival of the block's own registers, as the block's sign-off and its flat timing take them. Where your
+timing counts them from a register at the mean arrival of every register, the partitions' registers set
+that mean; such a reference shares less of the port registers' clock path than one of the block's own
+registers does, so less of the 5% derates is given back (27.8 ps against 54.7 ps at ``cons2_vc[0]``), and
+the consumer outputs then miss by up to 19.8 ps.
 
 Reset
 -----
@@ -315,15 +316,10 @@ Not checked in the hand-off:
 Open
 ----
 
-* The partition is signed off (SIGNOFF PASS in release 1.0, commit ``a7267db``, and with the release bars).
-  The block is not: release 1.0's top run is SIGNOFF OPEN, with mutants (22 of 30 caught, 26 needed) and
-  electrical (282 pins over the 0.32 ns slew limit at the slow corner, on nets across the north end) open,
-  and slack 42 of 42, drc, lvs, routing and ir passing (runs/2026-12-21-release). The flow of commit
-  ``877fdc0`` clears the slew misses in sign-off's electrical check; its whole sign-off is still to be run.
-* Flat timing of release 1.0 misses setup by 10.7 ps at the slow corner on the consumer VC outputs (19.8 ps
-  with the flow of commit ``877fdc0``); every ready input, every partition port group and every hold check
-  pass. Where the chip's own flat timing counts the port budgets from the partitions' registers, the
-  consumer outputs need that much more of the budget.
-* The partitions' clock pins spread 17.0 ps (slow corner) and 20.6 ps (fast corner) after routing in release
-  1.0, against 15 ps.
+* The partition is signed off (SIGNOFF PASS in release 1.0, commit ``a7267db``, with the release bars, and in
+  the whole run of commit ``474bf55``). The block is not: the top's sign-off of commit ``474bf55`` is
+  SIGNOFF OPEN with mutants open alone (25 of 30 caught, 26 needed), and slack 42 of 42, electrical, drc,
+  lvs, routing and ir passing (runs/2026-12-21-whole-signoff). Release 1.0 also had the slew limit open.
+* The partitions' clock pins spread 20.1 ps at the fast corner after routing, against 15 ps, and 13.1 ps at
+  the slow corner.
 * The flow's own GDS holds some cells twice; take the hand-off GDS.
