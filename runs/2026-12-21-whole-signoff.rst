@@ -95,4 +95,6 @@ Not run
 -------
 
 ``signoff run --release`` was not run on this commit, so release 1.0 stays the release. The hand-off views
-(``make handoff``) were not written from this build.
+(``make handoff``) were not written from this build. ``make bus-plan`` was run on it afterwards with the
+script of commit ``99203a8``, whose timing step takes the top's own reference register as flat timing does,
+and Chatham-RXB Bus Plan now holds those tables.
