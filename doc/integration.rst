@@ -172,8 +172,8 @@ power pins                   ``VDD`` and ``VSS`` on M9, straps of 1.8 um every 5
 bump assumption              each rail's bumps 50.4 um apart both ways as 16 um pads, staggered between the
                              rails (see `Power bumps`_)
 static drop share            2% for the block's own grid, 1% for each partition, 3% per rail in all
-static drop measured         top 1.154% on VDD and 1.105% on VSS, partition 0.589% and 0.711%, 1.743% and
-                             1.816% in all (sign-off of release 1.0, runs/2026-12-21-release)
+static drop measured         top 1.151% on VDD and 1.111% on VSS, partition 0.589% and 0.711%, 1.740% and
+                             1.822% in all (sign-off of commit ``474bf55``, runs/2026-12-21-whole-signoff)
 ===========================  ==============================================================================
 
 A partition's current flows through the block's grid first, so the two drops add, and the sum must stay within the limit of each rail.
@@ -266,21 +266,21 @@ for that input's loads. The top's cells, wires, clock tree and constraints are t
 difference, model minus flat, is the error of the model's checks, delays and clock latency as the top sees
 them. A positive difference means that the model reads more slack than flat timing.
 
-.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on release 1.0 (commit ``a7267db``)
+.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on the build of commit ``474bf55``
 
    ================  =====  =====  =============  ===================  ================  ==================  ===============
    Pins              Count  Timed  One view only  Setup, model / flat  Setup difference  Hold, model / flat  Hold difference
    ================  =====  =====  =============  ===================  ================  ==================  ===============
-   reset             8      8      0, 0           155.7 / 155.6        -0.2 to +0.1      261.6 / 261.8       -0.5 to -0.2
-   spine inputs      4800   4784   0, 0           43.1 / 43.0          +0.1 to +0.2      200.2 / 200.4       -0.3 to -0.2
-   spine outputs     216    184    0, 0           23.0 / 24.6          -2.4 to +0.6      83.5 / 83.6         -2.0 to +2.3
-   read bus inputs   16672  12504  0, 0           113.3 / 113.8        -0.8 to -0.1      160.2 / 160.6       -0.7 to +0.0
-   read bus outputs  16672  16632  0, 0           10.7 / 11.5          -3.2 to +1.4      95.5 / 95.4         -4.5 to +1.0
-   scan inputs       40     32     0, 0           117.8 / 164.9        -48.5 to +0.2     306.1 / 306.4       -48.5 to -0.2
-   scan outputs      32     32     0, 0           108.1 / 109.4        -48.5 to -0.6     249.1 / 248.9       -48.5 to +0.3
+   reset             8      8      0, 0           157.1 / 157.0        -0.2 to +0.1      261.0 / 261.1       -0.5 to -0.2
+   spine inputs      4800   4784   0, 0           31.9 / 31.8          +0.1 to +0.2      200.2 / 200.4       -0.3 to -0.2
+   spine outputs     216    184    0, 0           16.3 / 17.1          -2.6 to +0.1      85.4 / 85.4         -2.3 to +2.2
+   read bus inputs   16672  12504  0, 0           118.9 / 119.4        -0.8 to -0.1      161.4 / 161.9       -0.7 to +0.0
+   read bus outputs  16672  16632  0, 0           64.3 / 65.6          -3.1 to +1.5      85.6 / 85.6         -3.0 to +0.9
+   scan inputs       40     32     0, 0           106.4 / 153.5        -48.4 to +0.2     306.1 / 306.4       -48.5 to -0.2
+   scan outputs      32     32     0, 0           91.2 / 92.6          -48.4 to -0.6     245.5 / 245.4       -48.5 to +0.3
    ================  =====  =====  =============  ===================  ================  ==================  ===============
 
-At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 4.2 ps (typical) and 7.3 ps (fast) more setup slack than flat timing on pins that hold 283 ps or more.
+At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 3.2 ps (typical) and 7.2 ps (fast) more setup slack than flat timing on pins that hold 306 ps or more, and the spine outputs, up to 3.9 ps (typical) and 5.0 ps (fast) on pins that hold 279 ps or more.
 
 Count is the pins on a net over the eight partitions, and Timed those with a finite slack in both views. The
 same pins are timed in both views at every corner. The untimed ones are tied off (row number, the first row's
@@ -288,12 +288,12 @@ read-bus inputs), held by case analysis (``scan_en``) or without loads at the to
 ``fs_freed``, the north row's ``rbn_vc`` and ``rbn_valid``). The slack columns give the worst pin of each
 group in each view.
 
-The models follow flat timing within 1 ps on every input but the scan inputs, and within 4.5 ps on every
+The models follow flat timing within 1 ps on every input but the scan inputs, and within 3.1 ps on every
 output at the slow corner. The
 scan differences of up to -48.5 ps are on the chains that leave a partition and return into it through the
 top. A model can remove clock reconvergence pessimism only up to its clock pin, while flat timing also removes
 the partition's shared clock tree: on ``u_bank0``'s path from chain 2 into chain 3 at the slow corner the
-credit is 60.7 ps with the model and 99.2 ps flat. The model is pessimistic there, at setup and hold alike.
+credit was 60.7 ps with the model and 99.2 ps flat on release 1.0's build. The model is pessimistic there, at setup and hold alike.
 
 ``make handoff-boundary`` writes the slack of every pin in both views to ``build/handoff/boundary`` and the
 tables to ``table.rst``. The parasitics are the place-and-route tool's own extraction of each level, from

@@ -94,7 +94,8 @@ corners, against 15 ps.
 Not run
 -------
 
-``signoff run --release`` was not run on this commit, so release 1.0 stays the release. The hand-off views
-(``make handoff``) were not written from this build. ``make bus-plan`` was run on it afterwards with the
+``signoff run --release`` was not run on this commit, so release 1.0 stays the release. After the recorded run,
+``make handoff``, ``make handoff-cases`` and ``make handoff-boundary`` (``THREADS=4``) passed on this build,
+and Chatham-RXB Integration Notes holds the new model-against-flat table. ``make bus-plan`` was run on it afterwards with the
 script of commit ``99203a8``, whose timing step takes the top's own reference register as flat timing does,
 and Chatham-RXB Bus Plan now holds those tables.
