@@ -88,8 +88,29 @@ channels of 9.98 um, the summed drop, and idle power at 1.1% (partition) and 7.2
 The clock report at the slow corner, on the flow's extraction, put the partition clock pins within 13.1 ps
 (438.1 to 451.2 ps) and the top's registers 5.8 ps after the partitions' mean. At the fast corner, which
 ``make clock-report`` does not run, ``scripts/clock_report.tcl`` with ``CORNER=FF`` on the same layout gave a
-spread of 20.1 ps (251.2 to 271.3 ps), with partitions 6 and 7 the latest and partition 3 the earliest at both
-corners, against 15 ps.
+spread of 20.1 ps (251.2 to 271.3 ps), with partitions 6 and 7 the latest and partition 3 the earliest at
+the fast corner, against 15 ps.
+
+The cause is the share of wire in each partition's clock path. A one-off query, not kept in the repository,
+walked back from three partition clock pins on the routed layout with the flow's extraction and without
+derates, one session a corner:
+
+.. table:: Clock path to three partition pins, cells and wires (ps)
+
+   =========  ==========================================  ===============  ===============
+   Pin        Path after the root                         Slow corner      Fast corner
+   =========  ==========================================  ===============  ===============
+   u_bank3    4 x BUFx12, 2 x BUFx4, BUFx6f (L), ICGx1    361.2 + 68.0     181.6 + 65.0
+              (R)
+   u_bank6    5 x BUFx12, BUFx4, ICGx2 (SL)               340.7 + 93.0     177.9 + 88.7
+   u_bank2    5 x BUFx12, BUFx2, ICGx2 (SL)               352.7 + 89.5     178.8 + 84.9
+   =========  ==========================================  ===============  ===============
+
+Cell delay halves from the slow to the fast corner and wire delay hardly changes, so a path that the tree
+stage balanced at the slow corner with more cells and less wire (partition 3, with an extra buffer and an
+RVT gate of the weakest drive) arrives early at the fast corner, and one with more wire (partitions 6 and 2)
+late. The delay buffers are chosen at the slow corner alone. Balancing both corners needs gates of one drive
+and threshold voltage at every partition and delay buffers chosen against both corners; that was not tried.
 
 Not run
 -------
