@@ -109,8 +109,14 @@ derates, one session a corner:
 Cell delay halves from the slow to the fast corner and wire delay hardly changes, so a path that the tree
 stage balanced at the slow corner with more cells and less wire (partition 3, with an extra buffer and an
 RVT gate of the weakest drive) arrives early at the fast corner, and one with more wire (partitions 6 and 2)
-late. The delay buffers are chosen at the slow corner alone. Balancing both corners needs gates of one drive
-and threshold voltage at every partition and delay buffers chosen against both corners; that was not tried.
+late. The delay buffers are chosen at the slow corner alone, and the tree stage's timing repair then resizes
+the gates, which leave placement as ICGx1 (RVT) and end as five masters from ICGx1 (RVT) to ICGx4 (LVT).
+
+One step was tried at the tree stage only and not kept: every partition gate given ICGx2 (SLVT) before the
+delay buffers are chosen, and held through the repair. The tree stage's clock report then gave a spread of
+15.4 ps at the slow corner and 18.0 ps at the fast one, against 10.6 ps and 20.8 ps with the committed flow;
+the one-buffer steps of the delay loop (up to 8.5 ps from the aim) now set the slow corner, and the wire
+share still sets the fast one. Delay buffers chosen against both corners were not tried.
 
 Not run
 -------
