@@ -43,10 +43,8 @@ Overflow is the global router's total over the adjusted capacity; in runs 8 and 
 free tracks, and route.tcl lets the detailed router take them. The two violations of run 9 were vias below
 ``rbs_data[0]`` and ``rbn_data[0]`` at the die edge; the pins now keep 0.2 um off the side edges.
 
-Lines from run 9::
-
-    [INFO GRT-9010] 496 gcell edges exceed the adjusted capacity by 545 tracks; all have free tracks.
-    Violations left: 2 Outside Die on M4.
+Run 9's global route left 496 gcell edges over the adjusted capacity by 545 tracks, every one of them with
+free tracks, and its detailed route left two violations, both outside the die on M4.
 
 Not checked here: placement repeatability (the same settings gave 281 and 1,604 tracks of overflow in two
 scratch runs), and the routed partition's sign-off.
