@@ -231,9 +231,18 @@ module rxb_bank
   );
 
 `ifndef SYNTHESIS
+  // The checks start at the first reset, since the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // one operation per SRAM per cycle
   property data_single_operation;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       !(write_enable && data_read_enable);
   endproperty
 
@@ -241,7 +250,7 @@ module rxb_bank
     else $error("data SRAM write and read in one cycle");
 
   property meta_single_operation;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       $onehot0({write_enable, pointer_read_enable, fresh_read_enable});
   endproperty
 

@@ -260,9 +260,18 @@ module rxb_bank_read
   end
 
 `ifndef SYNTHESIS
+  // The checks start at the first reset, since the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // aligned meta word present for every data read
   property meta_present;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       data_valid_q |-> (data_fresh_q ? delay_valid_q[0] : delay_valid_q[row_q]);
   endproperty
 

@@ -54,9 +54,18 @@ module rxb_bus_station
   end
 
 `ifndef SYNTHESIS
+  // The checks start at the first reset, since the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // own read never meets a passing flit
   property no_collision;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       !(own_valid && south_valid);
   endproperty
 

@@ -145,10 +145,19 @@ module rxb_free_map
   end
 
 `ifndef SYNTHESIS
+  // The checks start at the first reset, since the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a freed index is neither free nor offered twice
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_check
     property free_once;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_on)
         free_valid_q[k] |-> !map_q[free_index_q[k]];
     endproperty
 
@@ -157,7 +166,7 @@ module rxb_free_map
 
     for (genvar m = k + 1; m < NUM_PORTS; m++) begin : g_pair
       property distinct_frees;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !checks_on)
           !(free_valid_q[k] && free_valid_q[m] && (free_index_q[k] == free_index_q[m]));
       endproperty
 
@@ -168,7 +177,7 @@ module rxb_free_map
 
   // no take without an outstanding offer
   property take_offered;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       take_q |-> outstanding_q != '0;
   endproperty
 
