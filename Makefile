@@ -156,12 +156,15 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.done $(VIEW_GDS_$(LEVEL))
 
 gds: $(BUILD)/6_final.gds
 
-# Clock arrivals of the top's tree against the partitions' views, estimated at the tree stage and routed
+# Clock arrivals of the top's tree against the partitions' views, estimated at the tree stage and routed,
+# the routed ones at the slow and at the fast corner
 clock-report: $(BUILD)/6_final.done
 	CLOCK_DB=$(RESULTS)/4_cts.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl 2>&1 | \
 	  tee $(LOGS)/clock_report_final.log; test $${PIPESTATUS[0]} -eq 0
+	CORNER=FF CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
+	  2>&1 | tee $(LOGS)/clock_report_final_FF.log; test $${PIPESTATUS[0]} -eq 0
 
 # Abstract for the level above: LEF and one Liberty file per corner
 VIEW_STAGE ?= 6_final
