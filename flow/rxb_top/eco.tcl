@@ -38,32 +38,34 @@ foreach bterm [$block getBTerms] {
   lappend ports $name
 }
 puts "eco: [llength $removed] hold buffers in front of [llength $ports] consumer outputs"
-if {![llength $removed]} {
-  error "eco: no hold buffer found in front of the consumer outputs"
+if {![llength $ports]} {
+  error "eco: no consumer output found"
 }
 
-# Remove them and route the joined nets again
-foreach name $removed {
-  if {[$block findInst $name] eq "NULL"} {
-    error "eco: $name not found"
-  }
-}
-global_route -start_incremental
-remove_buffers {*}$removed
-set touched 0
-foreach name $ports {
-  set net [[$block findBTerm $name] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "eco: $touched nets routed again"
-global_route -end_incremental
+# Remove them and route the joined nets again; where the hold repair put none there, nothing is removed
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-check_antennas
+if {[llength $removed]} {
+  foreach name $removed {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: $name not found"
+    }
+  }
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  set touched 0
+  foreach name $ports {
+    set net [[$block findBTerm $name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "eco: $touched nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+  check_antennas
+}
 
 # Strengthen the buffers of the edges still over the slew limit on the extracted routes, with every other
 # cell held in place, and route their nets again. A net whose driver is no buffer, such as a partition's

@@ -55,6 +55,12 @@ puts $hold_report "before repair"
 close $hold_report
 report_hold_corners
 global_route -start_incremental
+
+# Balance the partition clock pins at both corners, then time with the derates again
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock_pins
+read_sdc $sdc_file
+
 repair_timing -hold -hold_margin $hold_margin
 
 # Win back the setup that the hold buffers took
