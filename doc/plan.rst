@@ -318,6 +318,9 @@ Registers inside both levels are also gated by their own enables, where eight or
 The ingress data register loads only while ``rx_valid`` is high, because it would otherwise clock 512 flops in every idle cycle.
 
 The eight partition clock pins are balanced within 15 ps, and the top's registers meet the partitions' internal clock latency within 20 ps.
+The tree stage balances the partitions at the slow corner on the placement's estimate of the wires.
+A path with more wire comes later at the fast corner, since cell delay about halves from the slow corner to the fast one and wire delay does not, and the routed wires differ from the estimate by a few picoseconds from one path to the next.
+So on the routed layout, with the extracted wires and both corners, each partition's clock gate and delay buffers take the masters that bring the larger of the two corners' spreads lowest, and after the last routing their threshold voltages trim it, which changes no wire.
 Port budgets count from the mean clock arrival at the top's port registers, so the insertion delay from the south clock entry cancels, and those registers are kept within the sign-off's spread of each other.
 Balance alone does not close hold where a spine register feeds a partition register 20 um away.
 At the fast corner, 5% OCV, 20 ps of skew, 8 ps of uncertainty and the flop's hold time need about 53 ps, against 47 to 55 ps of clock-to-output.

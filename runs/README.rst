@@ -41,6 +41,10 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 21, slew repair after repairs      hold stage       --          --          --         --                           6,194   --           2026-12-21-top-closure
    rxb_top      run 22, stronger slow-edge buffers     final            -11.2       -39.6       +24.4      --                           0       --           2026-12-21-top-slew
    rxb_top      run 23, VC entries beside pins         final            -43.5       -5,099      -4.5       --                           --      --           2026-12-21-flat-reference
+   rxb_top      run 24, tree balance at both corners   final            -5.4        -25.7       +43.7      --                           0       --           2026-12-22-clock-balance
+   rxb_top      run 25, as 24 with pins aimed          detailed route   --          --          --         6% of die over 115%          525     --           2026-12-22-clock-balance
+   rxb_top      run 26, as 24 with gates x2 to x4      final            -13.2       -173.4      +28.2      --                           0       --           2026-12-22-clock-balance
+   rxb_top      run 27, routed balance and trim        final            -11.1       -39.3       +24.6      --                           0       --           2026-12-22-clock-balance
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition. Release 1.0 is run
