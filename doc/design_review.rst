@@ -185,12 +185,12 @@ Later faults, found by runs of the built design and by reading its layout and si
      - 178 pins over the 0.32 ns slew limit at the slow corner, the scan-enable pins of output-ring entries and long nets across the north end. Timing-driven global placement had left scan_en with a buffer chain that did not reach the north end, and timing repair added weak buffers on 160 to 230 um crossing wires.
      - serious
      - The placement stage builds a three-level scan-enable tree by place, and design repair aims 20% under the slew and load limits after placement and after the tree's timing repair. That left 282 pins over in release 1.0: the router takes two-pin nets across the north end two to three times their placed length, behind BUFx2 and BUFx3 repair buffers. From commit ``877fdc0`` the route stage gives each buffer whose net comes within 10% of the limit on the global routes a stronger one, and the output ECO does the same on the extracted routes and routes each net still over the limit again.
-     - electrical check of the top's sign-off: 82 pins over on run 17, 178 on run 12, 282 in release 1.0 (runs/2026-12-21-release), none on run 22 (runs/2026-12-21-top-slew) and none in the whole sign-off of commit ``474bf55``, which rebuilds run 22's layout (runs/2026-12-21-whole-signoff)
+     - electrical check of the top's sign-off: 82 pins over on run 17, 178 on run 12, 282 in release 1.0 (runs/2026-12-21-release), none on run 22 (runs/2026-12-21-top-slew) none in the whole sign-off of commit ``474bf55``, which rebuilds run 22's layout (runs/2026-12-21-whole-signoff), and none in that of commit ``3a155aa`` (runs/2026-12-22-whole-signoff)
    * - B-9
      - Flat setup missed by 13.8 ps from ``cons1_ready`` and ``cons3_ready`` into the head-select copies, and flat hold inside the partitions was 1.5 ps at the fast corner. The ready pins lay at the far end of their ports' 130 um spans, and the partitions were clocked 40 to 45 ps after the top's registers, which moves the mean clock arrival that the port budgets count from. The sign-off's extraction gives the top's wires about 1% more resistance and 5% less capacitance than the flow's, and its clock tree about 30 ps later.
      - serious
      - Each ready pin moves to the middle of its port's data pins and the header pins next to the first eighth of the data bits; the partitions aim at the top's mean clock arrival; the partition repairs hold 20 ps over the limit. Flat timing then still missed by 10.7 ps in release 1.0 and by 19.8 ps on run 22 on the consumer VC outputs, because it counted the top's port budgets from a partition register, which shares only the trunk's first three levels with the output registers (27.8 ps of the derates given back on run 22, against 54.7 ps with a top register). From commit ``58a1f58`` flat timing counts them from the top register nearest the mean arrival of the top's registers, as the specification gives the budgets and as the top's sign-off reads them.
-     - flat timing in every mode and corner (``scripts/flat_timing.tcl``): on run 22's layout setup +8.0 ps and hold +20.0 ps at the slow corner in mode ``func`` (runs/2026-12-21-flat-reference); every mode and corner passes in the whole run of commit ``474bf55`` (runs/2026-12-21-whole-signoff)
+     - flat timing in every mode and corner (``scripts/flat_timing.tcl``): on run 22's layout setup +8.0 ps and hold +20.0 ps at the slow corner in mode ``func`` (runs/2026-12-21-flat-reference); every mode and corner passes in the whole runs of commits ``474bf55`` (runs/2026-12-21-whole-signoff) and ``3a155aa`` (setup +15.0 ps, hold +6.4 ps; runs/2026-12-22-whole-signoff)
    * - B-10
      - The partitions' clock target was offset by 40 ps taken from one run, on the belief that the routed top's registers come 45 to 65 ps after the tree stage's estimate. In run 16 the placement estimate came within 4 ps of the routed tree, so the offset put the partitions 45 ps late.
      - minor
