@@ -101,29 +101,30 @@ The block's tree is built to these targets:
 * the block's own registers within 20 ps of the mean latency of the partitions' registers
 * the port registers within the sign-off's spread of each other, because every port budget counts from the registers' mean arrival
 
-The clock report of the final layout of commit ``474bf55`` (``scripts/clock_report.tcl``), on the flow's own
+The clock report of the final layout of commit ``3a155aa`` (``scripts/clock_report.tcl``), on the flow's own
 extraction, gives these arrivals after the ``clk`` pin:
 
 ===============================  ======================  ======================
 Clock pins                       Slow corner (ps)        Fast corner (ps)
 ===============================  ======================  ======================
-block's port registers           804.8 to 844.3          451.1 to 492.1
-block's registers, mean          819.2                   465.1
-partitions' registers, mean      813.4                   463.5
-partition clock pins             438.1 to 451.2          251.2 to 271.3
+block's port registers           804.9 to 844.6          451.2 to 492.3
+block's registers, mean          819.4                   465.1
+partitions' registers, mean      815.5                   464.5
+partition clock pins             440.6 to 448.2          257.4 to 271.3
 ===============================  ======================  ======================
 
 Balance your own launch and capture registers to the mean arrival of the block's registers.
 The port registers lie within 26.4 ps of their own mean at the slow corner and 26.7 ps at the fast one, and
-the block's registers meet the partitions' within 5.8 ps and 1.6 ps.
-The partition clock pins spread over 13.1 ps at the slow corner and 20.1 ps at the fast one, against their
+the block's registers meet the partitions' within 4.0 ps and 0.6 ps.
+The partition clock pins spread over 7.6 ps at the slow corner and 13.8 ps at the fast one, against their
 target of 15 ps, and the flat timing of the buses in Chatham-RXB Bus Plan, section Slack, includes that skew.
 These are arrivals without derates. The block's port budgets count from the register nearest the mean
 arrival of the block's own registers, as the block's sign-off and its flat timing take them. Where your
 timing counts them from a register at the mean arrival of every register, the partitions' registers set
 that mean; such a reference shares less of the port registers' clock path than one of the block's own
-registers does, so less of the 5% derates is given back (27.8 ps against 54.7 ps at ``cons2_vc[0]``), and
-the consumer outputs then miss by up to 19.8 ps.
+registers does, so less of the 5% derates is given back (27.8 ps against 54.7 ps at ``cons2_vc[0]`` on
+run 22's layout), and there the consumer outputs missed by up to 19.8 ps (run record Flat timing: the port
+budgets' reference register). That was not measured again on the layout of commit ``3a155aa``.
 
 Reset
 -----
@@ -173,7 +174,7 @@ bump assumption              each rail's bumps 50.4 um apart both ways as 16 um 
                              rails (see `Power bumps`_)
 static drop share            2% for the block's own grid, 1% for each partition, 3% per rail in all
 static drop measured         top 1.151% on VDD and 1.111% on VSS, partition 0.589% and 0.711%, 1.740% and
-                             1.822% in all (sign-off of commit ``474bf55``, runs/2026-12-21-whole-signoff)
+                             1.822% in all (sign-off of commit ``3a155aa``, runs/2026-12-22-whole-signoff)
 ===========================  ==============================================================================
 
 A partition's current flows through the block's grid first, so the two drops add, and the sum must stay within the limit of each rail.
@@ -266,21 +267,21 @@ for that input's loads. The top's cells, wires, clock tree and constraints are t
 difference, model minus flat, is the error of the model's checks, delays and clock latency as the top sees
 them. A positive difference means that the model reads more slack than flat timing.
 
-.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on the build of commit ``474bf55``
+.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on the build of commit ``3a155aa``
 
    ================  =====  =====  =============  ===================  ================  ==================  ===============
    Pins              Count  Timed  One view only  Setup, model / flat  Setup difference  Hold, model / flat  Hold difference
    ================  =====  =====  =============  ===================  ================  ==================  ===============
-   reset             8      8      0, 0           157.1 / 157.0        -0.2 to +0.1      261.0 / 261.1       -0.5 to -0.2
-   spine inputs      4800   4784   0, 0           31.9 / 31.8          +0.1 to +0.2      200.2 / 200.4       -0.3 to -0.2
-   spine outputs     216    184    0, 0           16.3 / 17.1          -2.6 to +0.1      85.4 / 85.4         -2.3 to +2.2
-   read bus inputs   16672  12504  0, 0           118.9 / 119.4        -0.8 to -0.1      161.4 / 161.9       -0.7 to +0.0
-   read bus outputs  16672  16632  0, 0           64.3 / 65.6          -3.1 to +1.5      85.6 / 85.6         -3.0 to +0.9
-   scan inputs       40     32     0, 0           106.4 / 153.5        -48.4 to +0.2     306.1 / 306.4       -48.5 to -0.2
-   scan outputs      32     32     0, 0           91.2 / 92.6          -48.4 to -0.6     245.5 / 245.4       -48.5 to +0.3
+   reset             8      8      0, 0           160.7 / 160.6        -0.2 to +0.1      261.0 / 261.1       -0.4 to -0.2
+   spine inputs      4800   4784   0, 0           40.5 / 40.4          +0.1 to +0.2      200.3 / 200.4       -0.3 to -0.2
+   spine outputs     216    184    0, 0           13.1 / 14.5          -2.6 to +0.1      84.9 / 84.9         -2.3 to +2.2
+   read bus inputs   16672  12504  0, 0           124.0 / 124.4        -0.8 to +0.0      159.4 / 159.8       -0.8 to +0.0
+   read bus outputs  16672  16632  0, 0           50.0 / 51.2          -3.0 to +1.0      85.6 / 85.6         -3.0 to +0.9
+   scan inputs       40     32     0, 0           107.4 / 154.5        -48.5 to +0.2     290.7 / 291.0       -48.8 to -0.2
+   scan outputs      32     32     0, 0           91.4 / 92.9          -48.5 to -0.6     253.0 / 252.9       -48.8 to +0.4
    ================  =====  =====  =============  ===================  ================  ==================  ===============
 
-At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 3.2 ps (typical) and 7.2 ps (fast) more setup slack than flat timing on pins that hold 306 ps or more, and the spine outputs, up to 3.9 ps (typical) and 5.0 ps (fast) on pins that hold 279 ps or more.
+At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 3.1 ps (typical) and 7.3 ps (fast) more setup slack than flat timing, and the spine outputs, up to 3.9 ps (typical) and 5.0 ps (fast); every pin where the model reads over 3 ps more holds at least 481 ps of setup slack flat.
 
 Count is the pins on a net over the eight partitions, and Timed those with a finite slack in both views. The
 same pins are timed in both views at every corner. The untimed ones are tied off (row number, the first row's
@@ -288,9 +289,9 @@ read-bus inputs), held by case analysis (``scan_en``) or without loads at the to
 ``fs_freed``, the north row's ``rbn_vc`` and ``rbn_valid``). The slack columns give the worst pin of each
 group in each view.
 
-The models follow flat timing within 1 ps on every input but the scan inputs, and within 3.1 ps on every
+The models follow flat timing within 1 ps on every input but the scan inputs, and within 3.0 ps on every
 output at the slow corner. The
-scan differences of up to -48.5 ps are on the chains that leave a partition and return into it through the
+scan differences of up to -48.8 ps are on the chains that leave a partition and return into it through the
 top. A model can remove clock reconvergence pessimism only up to its clock pin, while flat timing also removes
 the partition's shared clock tree: on ``u_bank0``'s path from chain 2 into chain 3 at the slow corner the
 credit was 60.7 ps with the model and 99.2 ps flat on release 1.0's build. The model is pessimistic there, at setup and hold alike.
@@ -317,9 +318,8 @@ Open
 ----
 
 * The partition is signed off (SIGNOFF PASS in release 1.0, commit ``a7267db``, with the release bars, and in
-  the whole run of commit ``474bf55``). The block is not: the top's sign-off of commit ``474bf55`` is
-  SIGNOFF OPEN with mutants open alone (25 of 30 caught, 26 needed), and slack 42 of 42, electrical, drc,
-  lvs, routing and ir passing (runs/2026-12-21-whole-signoff). Release 1.0 also had the slew limit open.
-* The partitions' clock pins spread 20.1 ps at the fast corner after routing, against 15 ps, and 13.1 ps at
-  the slow corner.
+  the whole runs of commits ``474bf55`` and ``3a155aa``). The block is not: the top's sign-off of commit
+  ``3a155aa`` is SIGNOFF OPEN with mutants open alone (25 of 30 caught, 26 needed), and slack 42 of 42,
+  electrical, drc, lvs, routing and ir passing (runs/2026-12-22-whole-signoff). Release 1.0 also had the slew
+  limit open.
 * The flow's own GDS holds some cells twice; take the hand-off GDS.
