@@ -33,8 +33,9 @@ The assertions still act after reset. In a copy of the change whose data SRAM re
 by the fresh-read flag, ``+test=workload`` from random starts with seeds 3 and 5 stopped at 50 ns on
 ``data SRAM write and read in one cycle`` in ``u_bank4``.
 
-Not run here: the sign-off's bench, coverage and mutant checks on commit ``dce9d88``; the whole run of the
-next commit carries them.
+The sign-off's bench, gate-level, coverage and mutant checks then ran on the change in the whole run of
+commit ``3a155aa`` (runs/2026-12-22-whole-signoff): bench 15 of 15 at the top and 14 of 14 in the
+partition, gatesim 24 of 24 and 22 of 22, and the same mutant figures as before.
 
 Mutant survivors
 ----------------
