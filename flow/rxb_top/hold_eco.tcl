@@ -6,16 +6,7 @@ set ::clock_tree_built 1
 # Load the slow and the fast corner, partitions included
 # Earlier stages repair hold at the slow corner alone. At the fast corner the partitions' outputs come
 # soonest, and the wires are extracted here, since the timer sees extraction only through a SPEF.
-define_corners SS FF
-foreach hold_corner {SS FF} {
-  foreach lib [concat [corner_libs $hold_corner] [list [bank_lib $hold_corner]]] {
-    read_liberty -corner $hold_corner $lib
-  }
-}
-read_db $results/5_route.odb
-read_sdc $sdc_file
-read_rc
-set_dont_use $dont_use
+open_stage_two_corners 5_route
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -45,11 +36,7 @@ proc report_hold_corners {} {
 }
 
 # Extract and repair hold at both corners
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/5_2_hold_in.spef
-foreach hold_corner {SS FF} {
-  read_spef -corner $hold_corner $results/5_2_hold_in.spef
-}
+extract_two_corners $results/5_2_hold_in.spef
 set hold_report [open $reports/5_2_hold.txt w]
 puts $hold_report "before repair"
 close $hold_report

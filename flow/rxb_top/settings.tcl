@@ -177,6 +177,30 @@ proc bank_tree_latency {slew} {
   return [expr {$sum / [llength $::bank_tree_tables]}]
 }
 
+# Open a saved stage with the slow and the fast corner loaded, partitions included
+# In such a session a pin's latest arrival is the slow corner's and its earliest the fast corner's.
+proc open_stage_two_corners {name} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner] [list [bank_lib $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::results/$name.odb
+  read_sdc $::sdc_file
+  read_rc
+  set_dont_use $::dont_use
+}
+
+# Extract the wires and read them at both corners; the timer sees extraction only through a SPEF
+proc extract_two_corners {spef} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # List the clock pins of the top's own registers, partitions left out
 proc top_register_clocks {} {
   set pins {}
