@@ -14,6 +14,10 @@ The partition's final DEF is the same file as that of the whole run of commit ``
 netlist is unchanged by the assertions. The top's final DEF is the same file as that of run 27, the trial of
 the new stages (md5 ``1b336e7b455260``).
 
+Commit ``3ee0241`` later moved the two-corner loading of the hold and trim stages into one procedure. The
+top's layout, rebuilt with it from this run's synthesized netlist and partition views, gave the same final
+DEF (md5 ``1b336e7b455260``); its sign-off was not run again.
+
 An earlier clean run of commit ``e5f0bcb`` (run 22's flow) was stopped 33 minutes in, with the top's layout
 built and the partition's sign-off still running, so that the whole run would hold the clock balance.
 
