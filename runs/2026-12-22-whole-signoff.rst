@@ -104,6 +104,31 @@ the scan shift of 4 chains of 917 and 918 flops in the partition and 16 of 2,712
 SLVT share (0% in the partition, 10.02% in the top), six channels of 9.98 um, the summed drop, and idle
 power at 1.1% (partition) and 7.2% (top) of busy power at TT.
 
+Repeat on commit e973e0b
+------------------------
+
+A clean clone of commit ``e973e0b`` (the flow of commit ``3ee0241``, no RTL, constraint or flow change
+since) ran ``make signoff SIGNOFF_FLAGS=--record`` again with an empty ``build/`` on a newly provisioned
+machine of 15 cores. It took 137 minutes and ended ``signoff: every step passed``. The final DEFs are the
+same files as above (top md5 ``1b336e7b455260``, partition md5 ``e6b1392c80d011``), the verdicts are the
+same two lines, and every figure of both ``figures:`` lines, the four flat timing figures, the clock
+report's arrivals and the own checks' figures came out the same. ``--record`` left ``runs/signoff.csv``
+unchanged, since no figure moved.
+
+The five mutant survivors were the same (6, 8, 9, 25 and 30). They were read once more in the RTL
+against the rule that an output counts in every cycle, valid or not:
+
+* 6: with the core's gate closed, every core output is at its reset value (an empty consumer port shows
+  zeros), and the synchronized reset is low for at least two edges after any fall, so the core's reset
+  one edge later shows at no output.
+* 8: a station whose valid sticks at 1 loads its data registers every cycle; with no flit they load
+  zeros, which is what the clearing load writes.
+* 30: a bank raises its pointer error only on a pointer read, and a pointer read and a fresh read share
+  the bank's one meta SRAM access a cycle (the partition asserts that at most one of the write, the
+  pointer read and the fresh read is on), so on a fresh return no pointer error of that bank is raised.
+
+None of the three gives a test an outcome to observe, so no test was added.
+
 Not run
 -------
 
