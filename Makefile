@@ -75,7 +75,7 @@ SCRIPT_6_final := final.tcl
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
 .PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early signoff \
-  own-checks own-check-cases \
+  own-checks own-check-cases flat-timing-cases \
   clean-level FORCE
 all: gds
 
@@ -182,8 +182,8 @@ clean-level:
 FORCE:
 
 # Whole rebuild and sign-off of both levels: the partition to GDS and views, its sign-off, the top to GDS,
-# its sign-off, then the project's own checks (flat timing in every mode and corner, clock report, four-state
-# reset run, floorplan check). Each sign-off writes to its own folder.
+# its sign-off, then the project's own checks (flat timing in every mode and corner and on its bad cases,
+# clock report, four-state reset run, floorplan check). Each sign-off writes to its own folder.
 # SIGNOFF_FLAGS passes --record, or --release in a run after a recorded one, to both sign-off runs (the
 # command takes the two in separate runs only). The top is built while the partition's sign-off runs, and
 # the top's sign-off starts once that has ended, since it reads the partition's verdict. Every step runs,
@@ -204,6 +204,7 @@ signoff:
 	  MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/rxb_top BANK_SIGNOFF=$(SIGNOFF_OUT)/rxb_bank \
 	    $(PNR_RUN) scripts/flat_timing.tcl || failed=1; \
 	done; done; \
+	$(MAKE) --no-print-directory flat-timing-cases || failed=1; \
 	$(MAKE) --no-print-directory LEVEL=rxb_top clock-report || failed=1; \
 	$(MAKE) --no-print-directory LEVEL=rxb_bank check-floorplan || failed=1; \
 	tools/fourstate.sh || failed=1; \
@@ -220,6 +221,23 @@ own-checks:
 	python3 scripts/channels.py build/rxb_top/6_final.def $(BANK_VIEWS)/rxb_bank.lef
 	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/rxb_bank/report.json $(SIGNOFF_OUT)/rxb_top/report.json
 	tools/idle_power.sh
+
+# Flat timing must fail on each bad case in tests/cases: one partition's clock pin held, so that its
+# registers get no clock, and one output's delays taken off. It reads the sign-off folders of make signoff.
+FLAT_CASES := flat_clock_held:get_no_clock flat_output_free:are_unconstrained
+flat-timing-cases:
+	@failed=0; \
+	for entry in $(FLAT_CASES); do \
+	  case=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr _ ' '); \
+	  output=$$(MODE=func CORNER=SS FLAT_EXTRA_SDC=tests/cases/$$case.sdc FLAT_REPORTS=build/flat_timing_cases/$$case \
+	    TOP_SIGNOFF=$(SIGNOFF_OUT)/rxb_top BANK_SIGNOFF=$(SIGNOFF_OUT)/rxb_bank $(PNR_RUN) scripts/flat_timing.tcl 2>&1); \
+	  status=$$?; line=$$(echo "$$output" | grep '^FLAT FAIL: ' | head -1); \
+	  if [ $$status -eq 0 ]; then echo "cases: $$case.sdc passed, expected a failure"; failed=1; \
+	  elif ! echo "$$line" | grep -q "$$expect"; then \
+	    echo "cases: $$case.sdc stopped without its FAIL line ($$expect): $$line"; failed=1; \
+	  else echo "cases: $$case.sdc fails as expected: $$line"; fi; \
+	done; \
+	test $$failed -eq 0
 
 # Each own check must fail on its bad inputs in tests/cases
 own-check-cases:

@@ -491,6 +491,7 @@ For an input, the partition's share is 0.913 ns less the maximum delay, from the
 For an output, the maximum delay is what the top needs after the pin, and the partition keeps the rest from its clock to the pin.
 A read bus hop is one register-to-register path across the channel, so the two partitions' shares of it (0.301 ns to the north pin and 0.631 ns from the south pin of the next row) overlap by 19 ps, and only flat timing judges the hop as a whole.
 The flat timing run reports the worst slack through each group's pins at the partition boundary (``scripts/flat_timing.tcl``).
+It fails if any register or latch gets no clock or any endpoint no constraint, so that no path passes untimed.
 ``bank_row`` is budgeted like any input, so that it needs no timing exception.
 In mode ``shift`` the same shares apply to the 10 ns shift period, and ``scan_en`` is set by case analysis (0 in ``func``, 1 in ``shift``).
 

@@ -90,6 +90,56 @@ puts [format "reference: %s at %.1f ps, %.1f ps from the mean of %d top register
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [need constraints/rxb_top.sdc]
+# A case in tests/cases may add constraints, to show that the checks below fail on it
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  puts "extra constraints: $::env(FLAT_EXTRA_SDC)"
+  read_sdc [need $::env(FLAT_EXTRA_SDC)]
+}
+
+# Every register and latch must get the clock, and every endpoint a constraint, or those paths go untimed
+# and the slack below passes them unseen (a clock gate that the timer took as held would do that). Both
+# lists are written to a report, and either one not empty fails.
+with_output_to_variable gaps {check_setup -verbose -no_clock -unconstrained_endpoints}
+set unclocked {}
+set untimed {}
+set list ""
+foreach line [split $gaps \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (is|are) (\d+) unclocked register/latch pins?\.$} $line -> - count]} {
+    set list unclocked
+    set expected_unclocked $count
+  } elseif {[regexp {^Warning: There (is|are) (\d+) unconstrained endpoints?\.$} $line -> - count]} {
+    set list untimed
+    set expected_untimed $count
+  } elseif {$list ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend $list $name
+  } else {
+    fail "unparsed line of the constraint check: $line"
+  }
+}
+foreach kind {unclocked untimed} {
+  if {[info exists expected_$kind] && [set expected_$kind] != [llength [set $kind]]} {
+    fail "the constraint check counts [set expected_$kind] $kind pins and lists [llength [set $kind]]"
+  }
+}
+set gap_report [open $reports/$label.gaps.txt w]
+puts $gap_report "unclocked register and latch pins: [llength $unclocked]"
+foreach name $unclocked {
+  puts $gap_report "  $name"
+}
+puts $gap_report "unconstrained endpoints: [llength $untimed]"
+foreach name $untimed {
+  puts $gap_report "  $name"
+}
+close $gap_report
+puts "constraints: [sta::endpoint_count] endpoints, [llength $unclocked] unclocked register pins,\
+  [llength $untimed] unconstrained endpoints (list in $reports/$label.gaps.txt)"
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register or latch clock pins get no clock, first [lindex $unclocked 0]"
+}
+if {[llength $untimed]} {
+  fail "[llength $untimed] endpoints are unconstrained, first [lindex $untimed 0]"
+}
 
 # Report setup and hold across the levels
 set setup [sta::worst_slack_cmd max]
