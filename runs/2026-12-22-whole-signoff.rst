@@ -129,6 +129,28 @@ against the rule that an output counts in every cycle, valid or not:
 
 None of the three gives a test an outcome to observe, so no test was added.
 
+Repeat on commit 45a83f2
+------------------------
+
+A clean clone of commit ``45a83f2`` (no RTL, constraint or flow change since commit ``e973e0b``) ran
+``make signoff`` without ``--record`` with an empty ``build/`` on another newly provisioned machine of 15
+cores. It took 256 minutes, of which the top's sign-off took 10,426 s, and ended ``signoff: every step
+passed``. The final DEFs are the same files as above. Without ``--record`` the sign-off's record check runs
+and compares each figure with ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS rxb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt,
+  faults
+
+The record check passed at both levels (25 of 25 and 26 of 26 items), and every figure of both
+``figures:`` lines equals the recorded one to the precision printed. The mutant survivors were 6, 8, 9, 25
+and 30, flat timing passed in both modes at both corners with the same four figures, and the idle power,
+scan shift and other own checks gave the same figures. This run's flat timing was the script of commit
+``45a83f2``; the constraint check added to it afterwards ran on this run's sign-off folders
+(runs/2026-12-22-flat-gaps).
+
 Not run
 -------
 
