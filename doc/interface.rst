@@ -65,6 +65,7 @@ The buffer never lets a VC hold more than 64 credits (credits sent and not yet u
 A VC is topped up to its reservation in the batches after its flits are freed, and it borrows from the shared region up to its BORROW limit while no reservation increase is pending.
 ``crd_init`` is high with the first ``crd_valid`` after a reset and low at every other time.
 The first batch is presented in cycle e0+33 (see `Reset`_), 16 cycles after the window ends, and the batch cycles follow every 16 cycles.
+It carries every VC's reservation up to 64 credits, which is 64 for every VC with the reset values.
 ``rst_n`` resets the link layer's credit counters along with the buffer, so credits from before a reset are never used after it.
 
 Consumer ports
@@ -86,8 +87,11 @@ Each VC is delivered on the port that its PORT register names, exactly once and 
 Flits of different VCs on one port interleave, and their relative order is free.
 A flit with ``consk_err[1]`` set has unreliable ``consk_data`` and ``consk_type``, and its ``consk_vc`` is still correct.
 Both bits of ``consk_err`` can be set when one word had a single error and another a double error.
-A flit whose slot lies in any bank, on an idle channel, is first sampled by the consumer 11 cycles after the edge that sampled it at ``rx_valid``, and never later than 13.
+A flit whose slot lies in any bank, on an idle channel (no other flit in the block or on the link until it is presented), is first sampled by the consumer 11 cycles after the edge that sampled it at ``rx_valid``, and never later than 13.
 This holds also when the design has been idle long enough for every clock gate to close.
+Other traffic can add cycles beyond 13.
+A flit of another VC for the same port presented one cycle later can take the bank with its write and then the port's turn, so the first flit takes up to 15 cycles.
+While the other three ports stream, 3% of single flits to the fourth port take 14 to 16 cycles.
 
 Configuration
 -------------
@@ -144,8 +148,9 @@ Address         Register          Access  Reset             Contents
 A RESERVE write is rejected (status 2) when the sum of the reservation targets with the new value would exceed U - 64 x NUM_VC (1,640 at 6 VCs), or when it sets VC 0 below 4.
 A decrease takes effect at once, and credit already sent above it counts as borrowed.
 An increase is answered at once with status 0 and stays pending, shown in VCSTATUS, until freed slots cover it, and no VC borrows while one is pending.
+A new value is an increase or a decrease against the reservation in force, not against a pending target, so with 64 in force and 600 pending a write of 100 is a pending increase and a write of 30 takes effect at once.
 A PORT write that names a new port stays pending while any flit of the VC is issued and not yet transferred, and nothing more of the VC is read until it applies.
-BORROW applies from the next batch.
+Every grant computed after a RESERVE or BORROW write follows the new value, and a grant computed before it can still go out in the batch presented up to 16 cycles after the write.
 INJECT applies to the first flit on a VC other than 0 that is accepted after the request.
 
 .. table:: Error injection codes (INJECT and ``wr_inject``)
@@ -316,8 +321,8 @@ credit manager             two pending increases                         they co
 configuration              register write and traffic of the VC          applies to flits accepted after the request, PORT once no read,
                                                                          output register, skid register or registered take or drop holds
                                                                          a flit of the VC, a RESERVE increase when slots allow
-configuration              counter clear and a counted event, same       the order is free, the event may or may not be counted
-                           cycle
+configuration              counter read or clear and a counted event,    the order is free, the event may or may not be counted
+                           up to two cycles apart in either order
 configuration              VCSTATUS read and an arrival, take or         the order is free, the occupancy read may or may not include it,
                            transfer of that VC, up to two cycles         and it is exact once the VC is idle
                            apart

@@ -81,7 +81,7 @@ Pipeline
 
 Edge n is the rising edge that starts cycle n.
 A decision made in cycle n is held in registers from edge n+1.
-The table follows one flit on an idle channel whose slot lies in row r.
+The table follows one flit whose slot lies in row r on an idle channel, as Chatham-RXB Interfaces, section Consumer ports, defines it.
 
 .. table:: Idle-channel flit in row r
 
@@ -202,8 +202,11 @@ An issue of the VC cannot meet its rewind either, because the stall that caused 
 
 To avoid most drops, a port issues nothing in the cycle after each cycle in which O holds a flit that the consumer does not accept.
 The scheduler model shows that a counter of such cycles, less one for each cycle in which it is nonzero, never exceeds 1, so one register a port holds the rule.
-With ready low for one cycle in twenty, a port then loses only that cycle.
+With single cycles of ready low at least nine cycles apart, a port then loses only those cycles.
 A port that simply stopped while S was occupied would lose about eight more after each such gap.
+Closer single refusals drop flits, because S holds the one extra flit only until the gap of the withheld issue arrives eight cycles later.
+One VC of 200 flits drained against a refusal every p cycles moves 0.31 flit a cycle at p = 2, 0.33 at 3, 0.38 at 4, 0.44 at 6 and 0.57 at 8.
+A stream at the link's 0.8 flit a cycle into one port falls to 0.75 with one refusal in six cycles and keeps the link's rate with one in eight cycles or fewer.
 A gap of two or more cycles can still drop a flit, and the rewind then repeats up to eight cycles of reads.
 
 A change of a VC's consumer port is held pending.
@@ -239,7 +242,9 @@ The manager tracks this with a delay line that matches the free path exactly and
 
 Each VC may hold at most W = 64 credits, G + P <= W.
 Sixty-four credits cover the 16-cycle batch period, up to 16 cycles from a grant to its batch, and about 32 cycles of the link layer's own round trip from ``crd_valid`` to the flit at ``rx_valid``.
-A single VC therefore streams at one flit a cycle when that round trip is at most 32 cycles.
+A single VC therefore streams at one flit a cycle when that round trip is at most 32 cycles and the VC can borrow.
+A VC that cannot borrow (another VC holds the shared region, or an increase is pending) runs short of credits, because its claim also holds its flits in the buffer and its slots on their way back.
+With RESERVE 64 it then streams at one flit a cycle at round trips of 0 and 16 cycles, 0.95 at 24 and 0.85 at 32, and at 32 cycles it needs a reservation of 80 (72 gives 0.95).
 Because G + P <= W, a batch count never exceeds 64, so the saturation of ``crd_count`` at 127 never acts.
 
 A batch is presented every 16 cycles, in the cycle where a free-running four-bit counter wraps.
@@ -250,9 +255,10 @@ Within each period the manager works through the VCs one a cycle, in a pipeline 
 * grant g = min(W - G - P, reservation room + borrow room, 127 - P)
 
 The budget is U - sum max(K, R), reduced by each grant of the period.
+The manager takes the VCs in ascending order every period, so the lowest-numbered VC that wants shared slots takes them first and only its BORROW limits its share (VC 0's responses borrow before any data VC).
 The sum may be pipelined, because a lagging sum can only overstate the claims.
 A pending reservation increase of a VC is applied in that VC's budget stage once the budget covers it.
-A configuration write to the RESERVE or BORROW register of a VC cancels that VC's grant of the period if the grant is still in the pipeline.
+A configuration write to the RESERVE or BORROW register of a VC cancels that VC's grant of the period if the grant is still in the pipeline, and Chatham-RXB Interfaces, section Configuration, gives the batch that the write first governs.
 A VC is therefore topped up to its reservation in the batches after a free, so no VC is locked out of its reservation, and it borrows from the shared region S = U - sum R only up to C.
 No credit is ever taken back, and a stopped VC gets no grants.
 
@@ -417,11 +423,11 @@ spine                  40             vertical tracks, below
 row channels           3 x 10         straight bus wires, below
 partition rows         4 x 120.96     partition outline
 south end              30             ingress and credit registers beside their pins
-north end              40             output stages and part of the bus crossing, below
-die                    402.9 x 583.7  width 2 x 181.44 + 40, height 30 + 4 x 120.96 + 3 x 10 + 40
+north end              70             output stages and part of the bus crossing, below
+die                    402.9 x 613.7  width 2 x 181.44 + 40, height 30 + 4 x 120.96 + 3 x 10 + 70
 =====================  =============  ========================================================================
 
-The ends and channels are rounded to whole rows (29.97, 39.96 and 9.99 um), and the spine takes the rest of a whole number of sites (40.01 um).
+The ends and channels are rounded to whole rows (29.97, 69.93 and 9.99 um), and the spine takes the rest of a whole number of sites (40.01 um).
 
 The spine is a placement region of the top, not a channel.
 At its busiest section it carries about 1,100 vertical wires: the 560-bit write stations, the pointer, read, free-slot and error wires of eight partitions, and the frees.
@@ -452,12 +458,13 @@ free wires                    550 um    free registers in the output stages, nor
 ============================  ========  ============================================================
 
 The station pitch is the partition height plus a channel, 120.96 + 10 = 131 um, so the south pairs' read data covers about 390 um to the north edge of row 3 in three hops and one more to the port.
-The bus pins spread over the whole width of a partition, so the last hop runs from the pins of row 3 to the port's output register across up to about 300 um for a copy that crosses the spine, and 40 um up.
+The bus pins spread over the whole width of a partition, so the last hop runs from the pins of row 3 to the port's output register across up to about 300 um for a copy that crosses the spine, and up to 70 um up.
 The free registers belong to the output stages, so a free runs from them down the spine to the partition, and it must fit the 0.376 ns that the partition's input delay gives the top.
 Chatham-RXB Bus Plan, sections Measured layout and Slack, gives both hops from the final layouts.
 Ports 0 and 1 are placed west of the die's centre line and ports 2 and 3 east of it.
 The east copies of buses 0 and 1 and the west copies of buses 2 and 3 therefore cross the spine, 2,084 bits in all.
-The north end has 833 M4 and 625 M6 horizontal tracks, which is not enough, so the crossing also uses M6 over rows 3 and 2 (1,890 tracks a row), as the global route of the top must confirm (DR-10).
+The 69.93 um north end has 1,456 M4 tracks (69.93 / 0.048) and 1,092 M6 tracks (69.93 / 0.064), 2,548 in all, so the crossing would take 82% of them with the output stages' own wiring still to fit.
+The crossing also uses M6 over rows 3 and 2 (120.96 / 0.064 = 1,890 tracks a row) and M7 above them, where the routed top puts 97,979 um of M6 and 77,045 um of M7 of it (DR-10, and Chatham-RXB Bus Plan, section Measured layout).
 The bus plan lists each bus with its stations, layers, feedthroughs and flat slack.
 
 Port budgets
