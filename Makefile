@@ -74,7 +74,7 @@ SCRIPT_6_final := final.tcl
 
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
-.PHONY: all synth floorplan place cts route final gds ci-flow views picture clock-report check-floorplan early signoff \
+.PHONY: all synth floorplan place cts route final gds ci-flow netlist views picture clock-report check-floorplan early signoff \
   own-checks own-check-cases flat-timing-cases \
   clean-level FORCE
 all: gds
@@ -121,11 +121,21 @@ cts: $(call stage_done,4_cts)
 route: $(call stage_done,5_route)
 final: $(call stage_done,6_final)
 
+# Netlist of a stage, by default the last one that CI runs, for the equivalence proof
+NETLIST_STAGE ?= 3_3_place
+$(BUILD)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).done scripts/write_netlist.tcl
+	@mkdir -p $(LOGS)
+	NETLIST_LEVEL=$(LEVEL) NETLIST_STAGE=$(NETLIST_STAGE) NETLIST_OUT=$(RESULTS)/$(NETLIST_STAGE).v \
+	  $(PNR_RUN) -log $(LOGS)/$(NETLIST_STAGE)_netlist.log scripts/write_netlist.tcl
+
+netlist: $(BUILD)/$(NETLIST_STAGE).v
+
 # Continuous integration: the bank through global placement, scan stitching and legalization, then the
-# floorplan check
+# floorplan check and the placed netlist
 ci-flow:
 	$(MAKE) LEVEL=rxb_bank place
 	$(MAKE) LEVEL=rxb_bank check-floorplan
+	$(MAKE) LEVEL=rxb_bank netlist
 
 check-floorplan: $(BUILD)/3_3_place.done
 	$(VIEWER) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
@@ -252,6 +262,29 @@ own-check-cases:
 	  if output=$$(python3 $$case 2>&1); then echo "cases: $$case passed, expected a failure"; failed=1; \
 	  elif ! echo "$$output" | grep -q ': FAIL, '; then echo "cases: $$case stopped without its FAIL line"; failed=1; \
 	  else echo "cases: $$case fails as expected: $$(echo "$$output" | grep ': FAIL, ' | head -1)"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The equivalence proof must fail on each bad netlist in tests/cases: a copy of the partition's placed
+# netlist edited by a case. A case names the exit of the checker that it expects, so that a netlist the
+# checker can't read does not count as a failure found.
+EQUIV_CASE_NETLIST = $(BUILD)/$(NETLIST_STAGE).v
+.PHONY: equiv-cases
+equiv-cases: $(EQUIV_CASE_NETLIST)
+	@failed=0; \
+	for case in tests/cases/equiv_*.sed; do \
+	  dir=build/equiv/cases/$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  sed -f $$case $(EQUIV_CASE_NETLIST) > $$dir/netlist.v; \
+	  if cmp -s $$dir/netlist.v $(EQUIV_CASE_NETLIST); then echo "cases: $$case changes nothing"; failed=1; continue; fi; \
+	  echo "cases: proving $$case"; \
+	  if output=$$(EQUIV_TOP=rxb_bank EQUIV_NETLIST=$$dir/netlist.v EQUIV_STAGES=$(BUILD)/stages EQUIV_WORK=$$dir/work \
+	      EQUIV_WALL_S=900 EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL_rxb_bank)" tools/equiv.sh 2>&1); then \
+	    echo "cases: $$case passed, expected a failure"; failed=1; \
+	  elif ! echo "$$output" | grep -q "^equiv: FAIL, $$expect "; then \
+	    echo "cases: $$case stopped without its FAIL line ($$expect): $$(echo "$$output" | tail -1)"; failed=1; \
+	  else echo "cases: $$case fails as expected: $$(echo "$$output" | grep '^equiv: FAIL, ' | head -1)"; fi; \
 	done; \
 	test $$failed -eq 0
 
