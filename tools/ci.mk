@@ -49,7 +49,8 @@ ci-tools:
 ci-bench:
 	$(SIGNOFF) run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
-# The partition through global placement, scan stitching and legalization, and the floorplan check
+# The partition through global placement, scan stitching and legalization, the floorplan check and the
+# netlist of the placed stage
 ci-flow-bank:
 	$(MAKE) --no-print-directory BUILD=$(CI_BANK) THREADS=$(CI_THREADS) ci-flow
 
@@ -64,9 +65,10 @@ ci-flow-log:
 	fi; \
 	echo "flow-log: every constraint matches"
 
-# Equivalence of the partition's netlist with its RTL
+# Equivalence of the partition's placed netlist, the last of the CI flow, with its RTL
 ci-equiv:
-	EQUIV_TOP=rxb_bank EQUIV_NETLIST=$(CI_BANK)/synth.v EQUIV_WORK=build/equiv/rxb_bank EQUIV_WALL_S=900 \
+	$(MAKE) --no-print-directory LEVEL=rxb_bank BUILD=$(CI_BANK) THREADS=$(CI_THREADS) NETLIST_STAGE=3_3_place netlist
+	EQUIV_TOP=rxb_bank EQUIV_NETLIST=$(CI_BANK)/3_3_place.v EQUIV_WORK=build/equiv/rxb_bank EQUIV_WALL_S=900 \
 	  EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL_rxb_bank)" tools/equiv.sh
 
 # Early sign-off of the placed partition and of the synthesized top
@@ -81,6 +83,7 @@ ci-early-top:
 ci-fourstate:
 	FOURSTATE_OUT=build/fourstate tools/fourstate.sh
 
-# The own checks fail on their bad inputs
+# The own checks and the equivalence proof fail on their bad inputs
 ci-cases:
 	$(MAKE) --no-print-directory own-check-cases
+	$(MAKE) --no-print-directory LEVEL=rxb_bank BUILD=$(CI_BANK) THREADS=$(CI_THREADS) NETLIST_STAGE=3_3_place equiv-cases

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the partition's synthesized netlist with its RTL
+# Equivalence of a partition netlist with its RTL
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -42,10 +42,18 @@ if grep -qE '^(x|z|undriven|full_case|parallel_case|stop)\b' "$work/in/findings.
 fi
 
 # copy the netlist with the scan outputs turned into an inner wire
+# The port can stand anywhere in the top's port list: last in gatesyn's netlist, and among the others in
+# laypnr's.
 echo "equiv: copying $netlist without scan_out"
-perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\s*\)/$1)/; s/^(\s*)output(\s+\[\d+:0\])?\s+scan_out;/$1wire$2 scan_out;/m' \
-  "$netlist" > "$work/in/net.v"
-if grep -qE '^ *output .*scan_out;|[ ,(]scan_out\);' "$work/in/net.v"; then
+TOP=$top perl -0pe 's{(module\s+\Q$ENV{TOP}\E\s*\()([^;]*?)(\)\s*;)}{my ($head, $ports, $tail) = ($1, $2, $3);
+    $head . join(",", grep { !/^\s*scan_out\s*$/ } split(/,/, $ports)) . $tail}e;
+  s/^(\s*)output(\s+\[\d+:0\])?\s+scan_out;/$1wire$2 scan_out;/m' "$netlist" > "$work/in/net.v"
+header=$(TOP=$top perl -0ne 'print "$1\n" if /module\s+\Q$ENV{TOP}\E\s*\(([^;]*?)\)\s*;/' "$work/in/net.v")
+if [ -z "$header" ]; then
+  echo "equiv: FAIL, no module $top in the netlist copy"
+  exit 1
+fi
+if grep -qw scan_out <<< "$header" || grep -qE '^ *output .*scan_out;' "$work/in/net.v"; then
   echo "equiv: FAIL, scan_out is still an output of the netlist copy"
   exit 1
 fi
