@@ -58,7 +58,7 @@
       "+test=slowready",
       "+test=reset",
       "+test=poolfull",
-      "+test=config",
+      "+test=config,vcstatus",
       "+test=errors",
       "+test=drain,portmove",
       "+test=random +seed=1",

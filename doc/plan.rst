@@ -206,7 +206,8 @@ With ready low for one cycle in twenty, a port then loses only that cycle.
 A port that simply stopped while S was occupied would lose about eight more after each such gap.
 A gap of two or more cycles can still drop a flit, and the rewind then repeats up to eight cycles of reads.
 
-A change of a VC's consumer port is held pending.
+A change of a VC's consumer port applies at once when the VC has nothing in flight, and its issue is withheld in the cycle in which the change is decided.
+Otherwise the change is held pending.
 While it is pending nothing more of the VC is issued, and it takes effect when no in-flight read, O, S or registered take or drop of the old port holds a flit of the VC.
 
 An uncorrectable next pointer stops its VC, because the rest of the chain is lost.

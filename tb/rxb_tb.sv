@@ -959,6 +959,103 @@ module rxb_tb;
     check_counters("config");
   endtask
 
+  // Send a write and, the given number of cycles after it, a read of one VC's VCSTATUS, with
+  // reads of ID in between, and return what the VCSTATUS read shows
+  task automatic status_after_write(input logic [7:0] address, input logic [31:0] value, input int vc,
+                                    input int spacing, output logic [31:0] result);
+    longint tag;
+    longint read_tag;
+    int waited;
+    waited = 0;
+    while ((model.link_queue.size() != 0 || model.link_credit[0] <= spacing) && waited < 500) begin
+      tick();
+      waited++;
+    end
+    queue_request(OP_WRITE, address, value, '1, tag);
+    for (int i = 1; i < spacing; i++) queue_request(OP_READ, REG_ID, 32'd0, '1, tag);
+    queue_request(OP_READ, REG_VCSTATUS + 8'(vc), 32'd0, 32'h0, read_tag);
+    waited = 0;
+    result = '0;
+    while (!model.response_value.exists(read_tag)) begin
+      if (waited >= 3000) begin
+        model.fail($sformatf("vcstatus: no response to the read of VCSTATUS[%0d]", vc));
+        return;
+      end
+      tick();
+      waited++;
+    end
+    result = model.response_value[read_tag];
+  endtask
+
+  // Read VCSTATUS one to four cycles after RESERVE and PORT writes: the read must show the
+  // pending change that the write causes, and none where nothing is left to wait for
+  task automatic run_vcstatus();
+    logic [31:0] value;
+    int rest;
+    int each;
+    int share;
+
+    // fill the pool so that an increase of VC 2 cannot complete
+    note("vcstatus: VC 1 fills the pool behind its stalled port");
+    rest = RESERVE_LIMIT - 64 - 3 * RESERVE_DEFAULT;
+    each = rest / (NUM_VC - 3);
+    for (int v = 3; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'((v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each));
+    share = USABLE - (RESERVE_LIMIT - 64);
+    config_write(REG_BORROW + 8'd1, 32'(share));
+    model.ready_mode[1] = READY_NEVER;
+    model.stream_mask = 16'b10;
+    model.stream_cap = 0;
+    tick(RESERVE_DEFAULT + share + 200);
+    note($sformatf("vcstatus: VC 1 holds %0d flits, %0d slots held or credited", model.held(1), model.committed()));
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      status_after_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT + 20), 2, spacing, value);
+      note($sformatf("vcstatus: VCSTATUS[2] %h, %0d cycles after RESERVE[2] = %0d", value, spacing, RESERVE_DEFAULT + 20));
+      if (!value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("vcstatus: VCSTATUS[2] read %0d cycles after an increase on a full pool shows bit 14 clear (%h)", spacing, value));
+      status_after_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT), 2, spacing, value);
+      if (value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("vcstatus: VCSTATUS[2] read %0d cycles after the increase was taken back shows bit 14 set (%h)", spacing, value));
+    end
+    model.stream_mask = '0;
+    model.ready_mode[1] = READY_ALWAYS;
+    wait_quiet(3000, "vcstatus pool drain");
+    for (int v = 1; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'(RESERVE_DEFAULT));
+    config_write(REG_BORROW + 8'd1, 32'(BORROW_DEFAULT));
+
+    // one flit of VC 3 waits in the output register of its stalled port
+    note("vcstatus: port change of VC 3 with one flit held on port 3");
+    model.ready_mode[3] = READY_NEVER;
+    send_data(3);
+    tick(30);
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      status_after_write(REG_PORT + 8'd3, 32'd2, 3, spacing, value);
+      note($sformatf("vcstatus: VCSTATUS[3] %h, %0d cycles after PORT[3] = 2", value, spacing));
+      if (!value[STATUS_PENDING_PORT])
+        model.fail($sformatf("vcstatus: VCSTATUS[3] read %0d cycles after a port change with a flit held shows bit 15 clear (%h)", spacing, value));
+      status_after_write(REG_PORT + 8'd3, 32'd3, 3, spacing, value);
+      if (value[STATUS_PENDING_PORT])
+        model.fail($sformatf("vcstatus: VCSTATUS[3] read %0d cycles after the port change was taken back shows bit 15 set (%h)", spacing, value));
+    end
+    model.ready_mode[3] = READY_ALWAYS;
+    wait_quiet(200, "vcstatus port 3 drain");
+
+    // an idle VC changes port at once
+    note($sformatf("vcstatus: port changes of idle VC %0d", NUM_VC - 1));
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      for (int step = 1; step <= NUM_PORTS; step++) begin
+        int port;
+        port = (NUM_VC - 1 + step) % NUM_PORTS;
+        status_after_write(REG_PORT + 8'(NUM_VC - 1), 32'(port), NUM_VC - 1, spacing, value);
+        if (value[STATUS_PENDING_PORT])
+          model.fail($sformatf("vcstatus: VCSTATUS[%0d] read %0d cycles after a port change of an idle VC shows bit 15 set (%h)",
+                               NUM_VC - 1, spacing, value));
+      end
+      send_data(NUM_VC - 1);
+      wait_quiet(100, "vcstatus idle VC moved");
+    end
+    check_counters("vcstatus");
+  endtask
+
   // Move an idle VC off a port whose output register another VC keeps full. The idle VC holds
   // nothing, so its change must apply at once.
   task automatic busy_port_move();
@@ -1690,6 +1787,7 @@ module rxb_tb;
             "reset": run_reset();
             "poolfull": run_poolfull();
             "config": run_config();
+            "vcstatus": run_vcstatus();
             "ports": run_ports();
             "portmove": run_portmove();
             "errors": run_errors();

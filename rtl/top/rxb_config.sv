@@ -21,6 +21,7 @@ module rxb_config
   input  logic [NUM_VC-1:0] vc_stopped,
   input  logic [NUM_VC-1:0] port_pending,
   input  logic [NUM_VC-1:0] reserve_pending,
+  input  logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve_applied,
   input  logic [NUM_VC-1:0][COUNT_BITS-1:0] occupancy,
 
   output logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve_target,
@@ -89,6 +90,9 @@ module rxb_config
   logic writable;
   logic value_fits;
   logic [COUNT_BITS-1:0] current_reserve;
+  logic [COUNT_BITS-1:0] current_applied;
+  logic reserve_raise;
+  logic [NUM_VC-1:0] reserve_shown;
   logic [COUNT_BITS-1:0] current_room;
   logic room_behind;
   logic [COUNT_BITS+1:0] value_adjusted;
@@ -131,17 +135,19 @@ module rxb_config
   // select the addressed VC
   always_comb begin
     current_reserve = '0;
+    current_applied = '0;
     current_room = '0;
     current_borrow = '0;
     current_port = '0;
     current_status = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       current_reserve = current_reserve | ({COUNT_BITS{address_vc == VC_BITS'(v)}} & reserve_target[v]);
+      current_applied = current_applied | ({COUNT_BITS{address_vc == VC_BITS'(v)}} & reserve_applied[v]);
       current_room = current_room | ({COUNT_BITS{address_vc == VC_BITS'(v)}} & reserve_room[v]);
       current_borrow = current_borrow | ({COUNT_BITS{address_vc == VC_BITS'(v)}} & borrow_limit[v]);
       current_port = current_port | ({2{address_vc == VC_BITS'(v)}} & port_setting[v]);
       current_status = current_status
-                     | ({16{address_vc == VC_BITS'(v)}} & {port_pending[v], reserve_pending[v], 3'b000, occupancy[v]});
+                     | ({16{address_vc == VC_BITS'(v)}} & {port_pending[v], reserve_shown[v], 3'b000, occupancy[v]});
     end
   end
 
@@ -273,6 +279,21 @@ module rxb_config
     if (hit_reserve) begin
       room_update_vc <= address_vc;
       room_update_delta <= (COUNT_BITS+1)'(current_reserve) - (COUNT_BITS+1)'(value[COUNT_BITS-1:0]);
+    end
+  end
+
+  // The credit manager sets a reservation's pending flag one cycle after the write, so for that
+  // cycle VCSTATUS shows the outcome registered here. The applied value reaches either the old
+  // target or its own value at the next edge, and the lower one decides.
+  always_ff @(posedge clk) begin
+    if (hit_reserve) begin
+      reserve_raise <= value[COUNT_BITS-1:0] > current_reserve || value[COUNT_BITS-1:0] > current_applied;
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      reserve_shown[v] = reserve_write[v] ? reserve_raise : reserve_pending[v];
     end
   end
 

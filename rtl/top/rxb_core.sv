@@ -92,6 +92,11 @@ module rxb_core
   logic [NUM_VC-1:0] pending_q;
   logic [1:0] port_q [NUM_VC];
   logic [1:0] pending_port_q [NUM_VC];
+  logic [NUM_VC-1:0] port_write_hit;
+  logic [NUM_VC-1:0] port_change;
+  logic [NUM_VC-1:0] engaged_won_q;
+  logic [NUM_VC-1:0] engaged_held_q;
+  logic [NUM_VC-1:0] engaged;
 
   // recent-write record, entry i was decided i + 1 cycles ago
   logic [RECORD_DEPTH-1:0] record_valid_q;
@@ -595,7 +600,7 @@ module rxb_core
 
   // Every request is a registered flag. A late candidate (pointer returning this cycle)
   // requests like any other; the returning pointer only chooses the slot and the bank.
-  assign requesting = (cur_ready | cur_late) & cur_nonempty & ~pending_q & ~stopped_q;
+  assign requesting = (cur_ready | cur_late) & cur_nonempty & ~pending_q & ~stopped_q & ~port_change;
 
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
     always_comb begin
@@ -889,6 +894,27 @@ module rxb_core
     end
   end
 
+  // A port write is decided against what the VC held in flight in the cycle of the write, which
+  // is kept for both outcomes of the port's decision, so that the late bank reaches no new logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engaged_won_q <= '0;
+      engaged_held_q <= '0;
+    end else begin
+      engaged_won_q <= busy | granted;
+      engaged_held_q <= busy;
+    end
+  end
+
+  // decode the port write
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      engaged[v] = won_q[v] ? engaged_won_q[v] : engaged_held_q[v];
+      port_write_hit[v] = port_wr_valid && (port_wr_vc == VC_BITS'(v));
+      port_change[v] = port_write_hit[v] && (port_wr_value != port_q[v]);
+    end
+  end
+
   // Precompute counter steps so that the late issue and take only select.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -964,9 +990,17 @@ module rxb_core
           end
         end
 
-        // port change waits until the VC has drained
-        if (port_wr_valid && (port_wr_vc == VC_BITS'(v))) begin
-          pending_q[v] <= (port_wr_value != port_q[v]);
+        // A port change of a VC with nothing in flight applies at once, since its issue is
+        // withheld in the cycle of the write. Otherwise it waits until the VC has drained.
+        if (port_change[v] && !engaged[v]) begin
+          port_q[v] <= port_wr_value;
+          for (int k = 0; k < NUM_PORTS; k++) begin
+            port_onehot_q[v][k] <= (port_wr_value == 2'(k));
+          end
+          pending_q[v] <= 1'b0;
+          pending_port_q[v] <= port_wr_value;
+        end else if (port_write_hit[v]) begin
+          pending_q[v] <= port_change[v];
           pending_port_q[v] <= port_wr_value;
         end else if (pending_q[v] && !busy[v]) begin
           port_q[v] <= pending_port_q[v];
@@ -1103,7 +1137,13 @@ module rxb_core
     end
   end
 
-  assign vc_port_pending = pending_q;
+  // show a port write in its own cycle as it will be decided
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      vc_port_pending[v] = port_write_hit[v] ? (port_change[v] && engaged[v]) : pending_q[v];
+    end
+  end
+
   assign vc_stopped = stopped_q;
 
   always_comb begin

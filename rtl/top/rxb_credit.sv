@@ -25,6 +25,7 @@ module rxb_credit
 
   output logic [NUM_VC-1:0][COUNT_BITS-1:0] occupancy,
   output logic [NUM_VC-1:0] reserve_pending,
+  output logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve_applied,
 
   output logic crd_valid,
   output logic crd_init,
@@ -425,6 +426,8 @@ module rxb_credit
       end
     end
   end
+
+  assign reserve_applied = reserve;
 
 `ifndef SYNTHESIS
   logic [WIDE_BITS+3:0] usage_check;

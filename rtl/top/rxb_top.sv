@@ -73,6 +73,7 @@ module rxb_top
   logic [NUM_VC-1:0] borrow_write;
   logic [NUM_VC-1:0][COUNT_BITS-1:0] occupancy;
   logic [NUM_VC-1:0] reserve_pending;
+  logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve_applied;
   logic port_write_valid;
   vc_t port_write_vc;
   logic [1:0] port_write_value;
@@ -194,6 +195,7 @@ module rxb_top
     .borrow_write(borrow_write),
     .occupancy(occupancy),
     .reserve_pending(reserve_pending),
+    .reserve_applied(reserve_applied),
     .crd_valid(crd_valid),
     .crd_init(crd_init),
     .crd_count(crd_count)
@@ -217,6 +219,7 @@ module rxb_top
     .vc_stopped(vc_stopped),
     .port_pending(vc_port_pending),
     .reserve_pending(reserve_pending),
+    .reserve_applied(reserve_applied),
     .occupancy(occupancy),
     .reserve_target(reserve_target),
     .borrow_limit(borrow_limit),
