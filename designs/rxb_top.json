@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=idle,bound",
       "+test=backpressure",
-      "+test=slowready",
+      "+test=slowready,turns",
       "+test=reset",
       "+test=poolfull",
       "+test=config,vcstatus",

@@ -301,8 +301,9 @@ one VC                     arrival of a read from before a rewind, also  discard
                            in the cycle after the drop
 one chain                  pointer return with an uncorrectable meta     the read pointer keeps its value and the chain waits, the VC stops,
                            word                                          the read picked with that pointer issues and is discarded
-output stage               arrival when O and S are full and the         the arrival is dropped, its VC is rewound in the next cycle and
-                           consumer does not take O                      gets the port's round robin from the cycle after
+output stage               arrival when O and S are full and the         the arrival is dropped, its VC is rewound in the next cycle and,
+                           consumer does not take O                      if it is the first drop since the port's last take, gets the port's
+                                                                         round robin from the cycle after
 output stage               arrival and transfer in the same cycle        the arrival is taken
 free map                   free and offer in one bank, same cycle        the freed index may be offered from the next cycle, and the order
                                                                          of offers is free

@@ -182,14 +182,16 @@ A take moves the tail, an accept moves the head, and the port's data, VC and tag
 
 The output stage registers its take, drop and accept at the end of the cycle that decides them, and the rest of the design applies them one cycle later.
 A take advances its chain's delivery pointer, the VC's delivery chain counter and its held count.
-A drop rewinds the VC and points the port's round robin at it.
+A drop rewinds the VC, and the first drop after a take also points the port's round robin at it.
 An accept drives the free of the slot to its bank and the accept to the credit manager from registers in the north end.
 This keeps ``consk_ready``, which has only 418 ps of the cycle left after its input delay, on registers beside the port.
 The chain tables at the spine centre lie 250 to 370 um south of the ports, and the same-cycle path from ``consk_ready`` to them failed timing after placement of the top.
 
-A rewind sets the VC's four read pointers back to their delivery pointers and its read chain counter to its delivery chain counter, flips its epoch, and points the port's round robin at the VC, so that the VC is served first.
+A rewind sets the VC's four read pointers back to their delivery pointers and its read chain counter to its delivery chain counter, and flips its epoch.
+The first drop after a take also points the port's round robin at its VC, so that the VC is served first.
 The epoch travels with every read, pointer return and in-flight record, so reads and pointers issued before the rewind are discarded and cannot overwrite the rewound pointers.
-Setting the round robin back to the dropped VC keeps every backlogged VC moving when a slow consumer causes a drop after every accept.
+Setting the round robin back to that VC keeps every backlogged VC moving when a slow consumer causes a drop after every accept.
+The later drops of such a run leave the turn alone, because their reads were issued after the first one's and moving the turn again would pass over the VCs dropped before them.
 
 For a drop decided in cycle n, the tables apply the rewind in cycle n+1 and flip the epoch at edge n+2.
 Reads of the VC issued in cycles n and n+1 carry the old epoch, so they are discarded when they arrive and their pointer returns are ignored.

@@ -146,6 +146,14 @@ package rxb_ref_pkg;
     int streak_backlog;
     int streak_worst;
 
+    // longest run of one port's accepts without a flit of a watched VC
+    int gap_port;
+    bit [15:0] gap_mask;
+    int gap_accepts;
+    int gap_mark[NUM_VC];
+    int gap_worst;
+    int gap_worst_vc;
+
     // flits accepted and not yet written, by data word 1 (bits [191:128]) or by response tag
     rxb_stored_t pool_data[longint];
     rxb_stored_t pool_response[longint];
@@ -177,6 +185,11 @@ package rxb_ref_pkg;
       streak_limit = 0;
       streak_backlog = 1;
       streak_worst = 0;
+      gap_port = -1;
+      gap_mask = '0;
+      gap_accepts = 0;
+      gap_worst = 0;
+      gap_worst_vc = -1;
       for (int k = 0; k < NUM_PORTS; k++) begin
         ready_mode[k] = READY_ALWAYS;
         ready_param[k] = 0;
@@ -524,6 +537,20 @@ package rxb_ref_pkg;
       end
       if (streak_limit != 0 && streak[port] > streak_worst) streak_worst = streak[port];
 
+      // accepts of the watched port since each watched VC's last flit
+      if (port == gap_port) begin
+        gap_accepts++;
+        for (int u = 0; u < NUM_VC; u++) begin
+          if (!gap_mask[u]) continue;
+          if (u == v) begin
+            gap_mark[u] = gap_accepts;
+          end else if (gap_accepts - gap_mark[u] > gap_worst) begin
+            gap_worst = gap_accepts - gap_mark[u];
+            gap_worst_vc = u;
+          end
+        end
+      end
+
       // tag and data
       if (kind !== expected.kind) fail($sformatf("VC %0d flit %0d type %0d, expected %0d", v, expected.seq, kind, expected.kind));
       if (err !== expected.err) begin
@@ -553,6 +580,16 @@ package rxb_ref_pkg;
       end
     endfunction
 
+
+    // Start watching a port's accepts for runs without a flit of the given VCs
+    function void gap_start(input int port, input bit [15:0] mask);
+      gap_port = port;
+      gap_mask = mask;
+      gap_accepts = 0;
+      gap_worst = 0;
+      gap_worst_vc = -1;
+      for (int u = 0; u < NUM_VC; u++) gap_mark[u] = 0;
+    endfunction
 
     // Total of slots that the pool holds or has promised
     function int committed();

@@ -672,6 +672,73 @@ module rxb_tb;
     check_counters("slowready");
   endtask
 
+  // Backlogged VCs share one port whose consumer is ready one cycle in 20, so that arrivals are
+  // dropped in runs. Each case starts from a reset of random length, which moves the ready
+  // pulses against the credit batches, and no VC may go 2N accepts of the port without a flit.
+  task automatic run_turns();
+    int sizes[$];
+    int phases;
+    int accepts;
+    int worst[int];
+    if (NUM_VC >= 12) begin
+      sizes = '{6, 7, 8, 11};
+      phases = 3;
+      accepts = 200;
+    end else begin
+      for (int n = 2; n < NUM_VC; n++) sizes.push_back(n);
+      phases = 2;
+      accepts = 160;
+    end
+    foreach (sizes[i]) begin
+      int n;
+      n = sizes[i];
+      worst[n] = 0;
+      for (int phase = 0; phase < phases; phase++) begin
+        int port;
+        int waited;
+        bit [15:0] group;
+        apply_reset(3 + $urandom % 17, 0);
+        wait_credits_full(80, "credits after reset");
+        port = 1 + $urandom % (NUM_PORTS - 1);
+        group = '0;
+        for (int v = 1; v < NUM_VC; v++) begin
+          int target;
+          target = (v <= n) ? port : ((v % NUM_PORTS == port) ? 0 : v % NUM_PORTS);
+          if (v <= n) group[v] = 1;
+          if (target != v % NUM_PORTS) config_write(REG_PORT + 8'(v), 32'(target));
+        end
+        wait_quiet(200, "turns port moves");
+        note($sformatf("turns: VCs 1 to %0d backlogged on port %0d, ready one cycle in 20", n, port));
+        model.stream_mask = group;
+        model.stream_cap = 16;
+        tick(60);
+        model.ready_mode[port] = READY_ONE_IN;
+        model.ready_param[port] = 20;
+        tick(300);
+        model.gap_start(port, group);
+        waited = 0;
+        while (model.gap_accepts < accepts && waited < 40 * accepts) begin
+          tick();
+          waited++;
+        end
+        model.gap_port = -1;
+        note($sformatf("turns:   longest run %0d of %0d accepts without a flit of VC %0d, limit %0d",
+                       model.gap_worst, model.gap_accepts, model.gap_worst_vc, 2 * n));
+        if (model.gap_accepts < accepts)
+          model.fail($sformatf("turns: port %0d made %0d accepts in %0d cycles", port, model.gap_accepts, waited));
+        if (model.gap_worst > 2 * n)
+          model.fail($sformatf("turns: port %0d with %0d backlogged VCs: VC %0d went %0d accepts without a flit, limit %0d",
+                               port, n, model.gap_worst_vc, model.gap_worst, 2 * n));
+        if (model.gap_worst > worst[n]) worst[n] = model.gap_worst;
+        model.stream_mask = '0;
+        model.ready_mode[port] = READY_ALWAYS;
+        wait_quiet(3000, "turns drain");
+      end
+    end
+    foreach (worst[n]) note($sformatf("turns: N = %0d, longest run %0d accepts without a flit, limit %0d", n, worst[n], 2 * n));
+    check_counters("turns");
+  endtask
+
   task automatic run_reset();
     logic [31:0] value;
     int release_cycle;
@@ -1784,6 +1851,7 @@ module rxb_tb;
             "bound": run_bound();
             "backpressure": run_backpressure();
             "slowready": run_slowready();
+            "turns": run_turns();
             "reset": run_reset();
             "poolfull": run_poolfull();
             "config": run_config();

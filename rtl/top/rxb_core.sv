@@ -112,6 +112,7 @@ module rxb_core
   logic [NUM_VC-1:0] turn_won_q [NUM_PORTS];
   logic [NUM_VC-1:0] turn_held_q [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_won_q;
+  logic [NUM_PORTS-1:0] turn_dropped_q;
   logic [1:0] priority_q;
 
   // allocation
@@ -1065,11 +1066,19 @@ module rxb_core
       end
       port_won_q <= '0;
       priority_q <= '0;
+      turn_dropped_q <= '0;
     end else begin
       priority_q <= priority_q + 2'd1;
       port_won_q <= win;
       for (int k = 0; k < NUM_PORTS; k++) begin
-        if (drop_q[k]) begin
+        // Only the first drop after a take moves the turn. The arrivals dropped after it were
+        // issued later, so each further move would pass over the VCs dropped before it.
+        if (take_q[k]) begin
+          turn_dropped_q[k] <= 1'b0;
+        end else if (drop_q[k]) begin
+          turn_dropped_q[k] <= 1'b1;
+        end
+        if (drop_q[k] && !turn_dropped_q[k]) begin
           for (int v = 0; v < NUM_VC; v++) begin
             turn_won_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
             turn_held_q[k][v] <= (VC_BITS'(v) >= drop_vc_q[k]);
