@@ -55,10 +55,10 @@
       "+test=workload",
       "+test=idle,bound",
       "+test=backpressure",
-      "+test=slowready",
+      "+test=slowready,turns",
       "+test=reset",
       "+test=poolfull",
-      "+test=config",
+      "+test=config,vcstatus",
       "+test=errors",
       "+test=drain,portmove",
       "+test=random +seed=1",
