@@ -56,7 +56,7 @@
       "+test=idle,bound",
       "+test=backpressure",
       "+test=slowready",
-      "+test=reset",
+      "+test=reset,creditedge",
       "+test=poolfull",
       "+test=config",
       "+test=errors",

@@ -1324,6 +1324,107 @@ module rxb_tb;
     note($sformatf("random: dropped %0d, %0d flits delivered since the last reset", model.dropped, model.delivered_total));
   endtask
 
+  // Wait for the rising edge that starts the next cycle at the given phase of the batch period,
+  // phase 0 being a batch cycle. A flit queued right after that edge is sent in that cycle.
+  task automatic wait_batch_phase(input int phase);
+    if (link.first_batch_cycle < 0) begin
+      model.fail("no batch seen since the last reset, so the batch phase is unknown");
+      return;
+    end
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while ((cycle - link.first_batch_cycle) % CREDIT_BATCH != phase);
+  endtask
+
+  // A flit sent in the cycle before a batch cycle finds none of that batch's credits. First the flit
+  // of cycle e0+32 ahead of the first batch, then a VC that has spent every credit, probed before each
+  // batch until a free brings one back.
+  task automatic run_creditedge();
+    logic [31:0] value;
+    int release_cycle;
+    int port;
+    int probes;
+    int waited;
+
+    note("creditedge: a flit on VC 1 in cycle e0+32, the cycle before the first batch");
+    @(negedge clk);
+    #0.1;
+    rst_n = 0;
+    model.reset_all();
+    tick(4);
+    #0.1;
+    rst_n = 1;
+    release_cycle = cycle;
+
+    // send in cycle e0+32, since edge e0 starts cycle release_cycle + 1
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (cycle < release_cycle + 33);
+    send_data(1, 2'b00, 1);
+    send_data(1);
+    tick(4);
+    if (link.first_batch_cycle != release_cycle + 34)
+      model.fail($sformatf("creditedge: first batch in cycle e0+%0d, expected e0+33", link.first_batch_cycle - release_cycle - 1));
+    wait_quiet(100, "creditedge first batch");
+    config_read(REG_DROPPED, value, 32'h0);
+    note($sformatf("creditedge: DROPPED reads %0d, %0d expected", value, model.dropped));
+    if (int'(value) != model.dropped)
+      model.fail($sformatf("creditedge: DROPPED reads %0d after a flit in the cycle before the first batch, expected %0d",
+                           value, model.dropped));
+    wait_credits_full(80, "credits after the first batch");
+
+    // Spend every credit of VC 1 with no borrowing
+    apply_reset(4, 0);
+    wait_credits_full(80, "credits after reset");
+    port = model.port_now[1];
+    note($sformatf("creditedge: VC 1 spends every credit into stalled port %0d", port));
+    config_write(REG_BORROW + 8'd1, 32'd0);
+    model.ready_mode[port] = READY_NEVER;
+    model.stream_mask = 16'b10;
+    model.stream_cap = 0;
+    waited = 0;
+    while (model.link_credit[1] != 0 && waited < 300) begin
+      tick();
+      waited++;
+    end
+    model.stream_mask = '0;
+    tick(40);
+    if (model.link_credit[1] != 0) model.fail($sformatf("creditedge: VC 1 still holds %0d credits", model.link_credit[1]));
+
+    // Free one flit, then send a flit in the cycle before each batch until one brings the credit
+    for (int round = 0; round < 4; round++) begin
+      model.ready_script[port].push_back(1);
+      model.ready_mode[port] = READY_SCRIPT;
+      probes = 0;
+      while (model.link_credit[1] == 0 && probes < 6) begin
+        wait_batch_phase(CREDIT_BATCH - 1);
+        send_data(1, 2'b00, 1);
+        @(posedge clk);
+        @(posedge clk);
+        #0.1;
+        probes++;
+      end
+      if (model.link_credit[1] == 0) model.fail($sformatf("creditedge: round %0d, no batch returned a credit of VC 1", round));
+      config_read(REG_DROPPED, value, 32'h0);
+      note($sformatf("creditedge: round %0d, credit back after %0d flits sent before a batch, DROPPED reads %0d, %0d expected",
+                     round, probes, value, model.dropped));
+      if (int'(value) != model.dropped)
+        model.fail($sformatf("creditedge: round %0d, DROPPED reads %0d after a flit in the cycle before the batch that returned VC 1's credit, expected %0d",
+                             round, value, model.dropped));
+
+      // spend the returned credit
+      send_data(1);
+      tick(20);
+    end
+
+    model.ready_mode[port] = READY_ALWAYS;
+    wait_quiet(500, "creditedge drain");
+    config_write(REG_BORROW + 8'd1, 32'(BORROW_DEFAULT));
+    check_counters("creditedge");
+  endtask
+
   // One flit into every bank for every port, each sent after the whole design has gone idle. A reset
   // before each port puts every chain back on its initial tail, so the j-th flit of VC 2 after it is
   // written in bank j and that of VC 1 in bank 4 + j.
@@ -1696,6 +1797,7 @@ module rxb_tb;
             "drain": run_drain();
             "random": run_random();
             "shared": run_shared();
+            "creditedge": run_creditedge();
             default: model.fail($sformatf("unknown test %s", mode));
           endcase
           from = i + 1;

@@ -403,7 +403,11 @@ module rxb_credit
         reserve_pending[v] <= 1'b0;
       end else begin
         granted[v] <= granted[v] - CREDIT_BITS'(arrival[v]) + (send ? unsent[v] : '0);
-        granted_nonzero[v] <= (granted[v] - CREDIT_BITS'(arrival[v]) + (send ? unsent[v] : '0)) != '0;
+
+        // Leave the batch out of the flag for one edge, because the flit sampled at the edge that
+        // presents the batch was sent before it.
+        granted_nonzero[v] <= (granted[v] - CREDIT_BITS'(arrival[v])) != '0;
+
         if (send && update_valid && update_vc == VC_BITS'(v)) begin
           unsent[v] <= update_grant;
         end else if (send) begin
