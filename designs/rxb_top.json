@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=idle,bound",
       "+test=backpressure",
-      "+test=slowready",
+      "+test=slowready,batchgrant",
       "+test=reset,creditedge",
       "+test=poolfull",
       "+test=config",

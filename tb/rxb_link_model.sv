@@ -18,6 +18,10 @@ module rxb_link_model
   int first_batch_cycle;
   int sent;
 
+  // credits held back by the round trip, by the cycle in which they come into use
+  localparam int FLIGHT_SLOTS = 64;
+  int flight[FLIGHT_SLOTS][NUM_VC];
+
   function automatic logic [511:0] random_data();
     logic [511:0] data;
     for (int w = 0; w < 16; w++) data[32*w +: 32] = $urandom;
@@ -32,6 +36,8 @@ module rxb_link_model
     expect_init = 1;
     first_batch_cycle = -1;
     sent = 0;
+    for (int slot = 0; slot < FLIGHT_SLOTS; slot++)
+      for (int i = 0; i < NUM_VC; i++) flight[slot][i] = 0;
   end
 
   // Drive on the falling edge, so the design samples at the next rising edge
@@ -42,6 +48,9 @@ module rxb_link_model
     if (model != null) begin
       if (!rst_n) begin
         for (int i = 0; i < NUM_VC; i++) model.link_credit[i] = 0;
+        for (int i = 0; i < NUM_VC; i++) model.link_flight[i] = 0;
+        for (int slot = 0; slot < FLIGHT_SLOTS; slot++)
+          for (int i = 0; i < NUM_VC; i++) flight[slot][i] = 0;
         expect_init = 1;
         first_batch_cycle = -1;
 
@@ -54,6 +63,13 @@ module rxb_link_model
         end
       end else begin
 
+        // release the credits whose round trip ends now
+        for (int i = 0; i < NUM_VC; i++) begin
+          model.link_credit[i] += flight[cycle % FLIGHT_SLOTS][i];
+          model.link_flight[i] -= flight[cycle % FLIGHT_SLOTS][i];
+          flight[cycle % FLIGHT_SLOTS][i] = 0;
+        end
+
         // take a credit batch
         if (crd_valid) begin
           if (crd_init !== expect_init) model.fail($sformatf("credit batch with crd_init %b, expected %b", crd_init, expect_init));
@@ -61,8 +77,14 @@ module rxb_link_model
           else if ((cycle - first_batch_cycle) % CREDIT_BATCH != 0)
             model.fail($sformatf("credit batch %0d cycles after the first, not a multiple of %0d", cycle - first_batch_cycle, CREDIT_BATCH));
           if (crd_count == '0) model.fail("crd_valid with every count zero");
+          if (model.credit_delay >= FLIGHT_SLOTS) model.fail($sformatf("credit delay %0d cycles, the link model holds at most %0d", model.credit_delay, FLIGHT_SLOTS - 1));
           for (int i = 0; i < NUM_VC; i++) begin
-            model.link_credit[i] += int'(crd_count[7*i +: 7]);
+            if (model.credit_delay == 0) begin
+              model.link_credit[i] += int'(crd_count[7*i +: 7]);
+            end else begin
+              flight[(cycle + model.credit_delay) % FLIGHT_SLOTS][i] += int'(crd_count[7*i +: 7]);
+              model.link_flight[i] += int'(crd_count[7*i +: 7]);
+            end
             model.credits_granted[i] += int'(crd_count[7*i +: 7]);
           end
           expect_init = 0;

@@ -84,6 +84,11 @@ package rxb_ref_pkg;
     bit reset_noise;
     bit link_hold;
     int link_credit[NUM_VC];
+
+    // A nonzero credit_delay makes the link spend a batch's credits that many cycles after it,
+    // as a link layer with its own round trip does. link_flight holds them until then.
+    int link_flight[NUM_VC];
+    int credit_delay;
     int credits_granted[NUM_VC];
     int batches;
 
@@ -170,6 +175,7 @@ package rxb_ref_pkg;
       stream_next = 0;
       reset_noise = 0;
       link_hold = 0;
+      credit_delay = 0;
       dropped_sent = 0;
       measure_latency = 0;
       max_latency = 0;
@@ -201,6 +207,7 @@ package rxb_ref_pkg;
         accepted[v] = 0;
         delivered[v] = 0;
         link_credit[v] = 0;
+        link_flight[v] = 0;
         credits_granted[v] = 0;
         last_delivery_cycle[v] = -1;
         first_delivery_cycle[v] = -1;
@@ -558,7 +565,7 @@ package rxb_ref_pkg;
     function int committed();
       int sum;
       sum = 0;
-      for (int v = 0; v < NUM_VC; v++) sum += (accepted[v] - delivered[v]) + link_credit[v];
+      for (int v = 0; v < NUM_VC; v++) sum += (accepted[v] - delivered[v]) + link_credit[v] + link_flight[v];
       return sum;
     endfunction
 
@@ -584,12 +591,14 @@ package rxb_ref_pkg;
     // Check the credit rule as seen from outside
     function void check_credits();
       int limit;
+      int credit;
       if (committed() > USABLE) fail($sformatf("%0d slots held or credited, pool holds %0d", committed(), USABLE));
       for (int v = 0; v < NUM_VC; v++) begin
-        if (link_credit[v] > WINDOW) fail($sformatf("VC %0d holds %0d credits, window is %0d", v, link_credit[v], WINDOW));
+        credit = link_credit[v] + link_flight[v];
+        if (credit > WINDOW) fail($sformatf("VC %0d holds %0d credits, window is %0d", v, credit, WINDOW));
         limit = (share_high[v] < WINDOW) ? WINDOW : share_high[v];
-        if (stop_expected[v] == 0 && held(v) + link_credit[v] > limit)
-          fail($sformatf("VC %0d holds %0d slots and credits over its limit %0d", v, held(v) + link_credit[v], limit));
+        if (stop_expected[v] == 0 && held(v) + credit > limit)
+          fail($sformatf("VC %0d holds %0d slots and credits over its limit %0d", v, held(v) + credit, limit));
       end
     endfunction
 

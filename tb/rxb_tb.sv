@@ -1425,6 +1425,81 @@ module rxb_tb;
     check_counters("creditedge");
   endtask
 
+  // Every VC's grant goes out in the batch of its own period, the last VC's included. A VC streams
+  // alone while the link spends each credit 28 or 32 cycles after its batch, and a borrowing VC has
+  // BORROW set to 0 two or three cycles before a batch cycle, after which only that batch may still
+  // grant it credit.
+  task automatic run_batchgrant();
+    int vcs[3];
+    int trips[2];
+    int v;
+    int port;
+    int base;
+    int start_cycle;
+    int write_cycle;
+    real rate;
+    longint tag;
+
+    vcs = '{1, NUM_VC / 2, NUM_VC - 1};
+    trips = '{28, 32};
+    foreach (vcs[i]) begin
+      v = vcs[i];
+      foreach (trips[j]) begin
+        note($sformatf("batchgrant: VC %0d streams alone, the link spends each credit %0d cycles after its batch", v, trips[j]));
+        model.credit_delay = trips[j];
+        model.stream_mask = 16'(1 << v);
+        model.stream_cap = 0;
+        tick(200);
+        base = model.accepted[v];
+        start_cycle = cycle;
+        tick(960);
+        rate = real'(model.accepted[v] - base) / real'(cycle - start_cycle);
+        note($sformatf("batchgrant: VC %0d takes %0.3f flits a cycle", v, rate));
+        if (rate < 0.995)
+          model.fail($sformatf("batchgrant: VC %0d streams at %0.3f flits a cycle with a round trip of %0d cycles, expected 1.000",
+                               v, rate, trips[j]));
+        model.stream_mask = '0;
+        model.credit_delay = 0;
+        wait_quiet(500, "batchgrant stream drain");
+        wait_credits_full(100, "credits after the stream");
+      end
+    end
+
+    foreach (vcs[i]) begin
+      v = vcs[i];
+      port = model.port_now[v];
+      for (int lead = 2; lead <= 3; lead++) begin
+        note($sformatf("batchgrant: VC %0d borrows, BORROW[%0d] = 0 sent %0d cycles before a batch cycle", v, v, lead));
+        model.ready_mode[port] = READY_NEVER;
+        model.stream_mask = 16'(1 << v);
+        model.stream_cap = 0;
+        tick(100);
+        if (model.held(v) <= RESERVE_DEFAULT)
+          model.fail($sformatf("batchgrant: VC %0d holds %0d flits, not above its reservation", v, model.held(v)));
+
+        // send the write, then watch three batches
+        wait_batch_phase(CREDIT_BATCH - lead);
+        write_cycle = cycle;
+        queue_request(OP_WRITE, REG_BORROW + 8'(v), 32'd0, '1, tag);
+        for (int c = 0; c < 3 * CREDIT_BATCH; c++) begin
+          tick();
+          if (c == 1 && model.link_queue.size() != 0)
+            model.fail($sformatf("batchgrant: the BORROW write was not sent in cycle %0d", write_cycle));
+          if (crd_valid === 1'b1 && cycle - write_cycle > CREDIT_BATCH && crd_count[7*v +: 7] != '0)
+            model.fail($sformatf("batchgrant: the batch %0d cycles after BORROW[%0d] = 0 was sent grants VC %0d %0d credits",
+                                 cycle - write_cycle, v, v, crd_count[7*v +: 7]));
+        end
+
+        model.stream_mask = '0;
+        config_write(REG_BORROW + 8'(v), 32'(BORROW_DEFAULT));
+        model.ready_mode[port] = READY_ALWAYS;
+        wait_quiet(1000, "batchgrant borrow drain");
+        wait_credits_full(100, "credits after the borrow");
+      end
+    end
+    check_counters("batchgrant");
+  endtask
+
   // One flit into every bank for every port, each sent after the whole design has gone idle. A reset
   // before each port puts every chain back on its initial tail, so the j-th flit of VC 2 after it is
   // written in bank j and that of VC 1 in bank 4 + j.
@@ -1798,6 +1873,7 @@ module rxb_tb;
             "random": run_random();
             "shared": run_shared();
             "creditedge": run_creditedge();
+            "batchgrant": run_batchgrant();
             default: model.fail($sformatf("unknown test %s", mode));
           endcase
           from = i + 1;

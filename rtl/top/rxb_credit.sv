@@ -44,13 +44,14 @@ module rxb_credit
   logic [NUM_VC-1:0][COUNT_BITS-1:0] claim;
   logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve;
   logic [NUM_VC-1:0] granted_nonzero;
+  logic [NUM_VC-1:0][CREDIT_BITS-1:0] batch_credit;
   logic [15:0] credit_ready;
 
   // batch state
   logic [3:0] batch_cycle;
   logic first_batch;
   logic send;
-  logic any_unsent;
+  logic any_credit;
   logic [COUNT_BITS-1:0] budget;
   logic [WIDE_BITS-1:0] usage_total;
 
@@ -132,6 +133,7 @@ module rxb_credit
   // grant pipeline, update stage
   logic update_valid;
   vc_t update_vc;
+  logic [NUM_VC-1:0] update_hit;
   logic [CREDIT_BITS-1:0] update_grant;
   logic [COUNT_BITS-1:0] update_usage;
   logic [COUNT_BITS-1:0] update_spend;
@@ -199,8 +201,18 @@ module rxb_credit
     end
   end
 
-  assign any_unsent = unsent != '0;
   assign send = batch_cycle == 4'(WRAP_CYCLE) && !window && rst_n;
+
+  // A grant updated in the send cycle goes out with this batch, so the last VC's loop is no longer
+  // than the others.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      update_hit[v] = update_valid && update_vc == VC_BITS'(v);
+      batch_credit[v] = unsent[v] + (update_hit[v] ? update_grant : '0);
+    end
+  end
+
+  assign any_credit = batch_credit != '0;
 
   // present the batch
   always_ff @(posedge clk) begin
@@ -209,9 +221,9 @@ module rxb_credit
       crd_init <= 1'b0;
       first_batch <= 1'b1;
     end else begin
-      crd_valid <= send && any_unsent;
-      crd_init <= send && any_unsent && first_batch;
-      if (send && any_unsent) begin
+      crd_valid <= send && any_credit;
+      crd_init <= send && any_credit && first_batch;
+      if (send && any_credit) begin
         first_batch <= 1'b0;
       end
     end
@@ -220,7 +232,7 @@ module rxb_credit
   // Counts are cleared through the data path, so they read 0 from the first edge of reset on.
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VC; v++) begin
-      crd_count[7*v +: 7] <= send ? unsent[v] : '0;
+      crd_count[7*v +: 7] <= send ? batch_credit[v] : '0;
     end
   end
 
@@ -402,20 +414,18 @@ module rxb_credit
         reserve[v] <= COUNT_BITS'(RESERVE_DEFAULT);
         reserve_pending[v] <= 1'b0;
       end else begin
-        granted[v] <= granted[v] - CREDIT_BITS'(arrival[v]) + (send ? unsent[v] : '0);
+        granted[v] <= granted[v] - CREDIT_BITS'(arrival[v]) + (send ? batch_credit[v] : '0);
 
         // Leave the batch out of the flag for one edge, because the flit sampled at the edge that
         // presents the batch was sent before it.
         granted_nonzero[v] <= (granted[v] - CREDIT_BITS'(arrival[v])) != '0;
 
-        if (send && update_valid && update_vc == VC_BITS'(v)) begin
-          unsent[v] <= update_grant;
-        end else if (send) begin
+        if (send) begin
           unsent[v] <= '0;
-        end else if (update_valid && update_vc == VC_BITS'(v)) begin
+        end else if (update_hit[v]) begin
           unsent[v] <= unsent[v] + update_grant;
         end
-        claim[v] <= claim[v] + ((update_valid && update_vc == VC_BITS'(v)) ? COUNT_BITS'(update_grant) : '0) - COUNT_BITS'(returned[v]);
+        claim[v] <= claim[v] + (update_hit[v] ? COUNT_BITS'(update_grant) : '0) - COUNT_BITS'(returned[v]);
         occupancy[v] <= occupancy[v] + COUNT_BITS'(arrival_q[v]) - COUNT_BITS'(released_q[v]);
         if (reserve_write[v] && reserve_target[v] <= reserve[v]) begin
           reserve[v] <= reserve_target[v];
