@@ -55,8 +55,8 @@
       "+test=workload",
       "+test=idle,bound",
       "+test=backpressure",
-      "+test=slowready,turns",
-      "+test=reset",
+      "+test=slowready,turns,batchgrant",
+      "+test=reset,creditedge",
       "+test=poolfull",
       "+test=config,vcstatus",
       "+test=errors",
