@@ -61,9 +61,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_congestion_repair.rpt
 
-# Strengthen the buffers of slow edges on the global routes, 10% under the slew limit
+# Strengthen the buffers of slow edges on the global routes, 20% under the slew limit
+# At 10% the output ECO found 111 pins over the limit on the extracted routes, 95 of them on BUFx3 nets of
+# about 90 um that cross the spine at the foot of the north end, where the detailed router's detours do not
+# show on the global routes. Rerouting that many nets there left the ECO's router at 11,487 violations
+# (runs/2026-12-23-top-relayout).
 source [file join [file dirname [info script]] slew.tcl]
-set slew_margin 0.10
+set slew_margin 0.20
 estimate_parasitics -global_routing
 set over [slew_pins $slew_limit]
 set near [slew_pins [expr {(1.0 - $slew_margin) * $slew_limit}]]
