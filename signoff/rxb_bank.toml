@@ -1,5 +1,7 @@
 include = "signoff/rxb_bank.limits.toml"
 design = "designs/rxb_bank.json"
+# the timing audit of the partition ran past its 60 minutes beside other runs on a 15-core machine
+patience = 2
 
 [files]
 synth = "build/rxb_bank/synth.v"
