@@ -75,7 +75,7 @@ SCRIPT_6_final := final.tcl
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again
 # only when its key changes, so an edit restarts the flow at the first stage that reads the edited file.
 .PHONY: all synth floorplan place cts route final gds ci-flow netlist views picture clock-report check-floorplan early signoff \
-  own-checks own-check-cases flat-timing-cases \
+  own-checks own-check-cases flat-timing-cases bench-vc12 \
   clean-level FORCE
 all: gds
 
@@ -246,6 +246,18 @@ flat-timing-cases:
 	  elif ! echo "$$line" | grep -q "$$expect"; then \
 	    echo "cases: $$case.sdc stopped without its FAIL line ($$expect): $$line"; failed=1; \
 	  else echo "cases: $$case.sdc fails as expected: $$line"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The top testbench built at 12 VCs, for the cases that show only at the largest VC count: the last VC's
+# grant in the send cycle and the round robin with 11 backlogged VCs. The sign-off's bench runs 6 VCs. A % in
+# a run stands for a space between its arguments.
+BENCH_VC12_RUNS := +test=creditedge +test=batchgrant +test=vcstatus +test=turns%+max_cycles=200000 \
+  +test=slowready +test=config
+bench-vc12:
+	@failed=0; \
+	for run in $(BENCH_VC12_RUNS); do \
+	  NUM_VC=12 tests/top/run_bench.sh $$(echo $$run | tr % ' ') < /dev/null || failed=1; \
 	done; \
 	test $$failed -eq 0
 
