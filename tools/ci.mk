@@ -4,13 +4,14 @@ CI_OUT ?= build/ci
 CI_THREADS ?= 4
 CI_BANK ?= build/rxb_bank
 CI_TOP ?= build/rxb_top
-CI_STEPS ?= tools bench flow flow-log equiv early-bank early-top fourstate cases
+CI_STEPS ?= tools bench bench-vc12 flow flow-log equiv early-bank early-top fourstate cases
 
 .PHONY: ci $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) ci-flow-bank
 
 # Run every step, time it, and fail at the end if any step failed
-# The bench step, which the mutant check makes the longest, runs beside the others, which run in turn.
-CI_BACKGROUND ?= bench
+# The bench steps, which the mutant check and the 12-VC build make the longest, run beside the others, which
+# run in turn.
+CI_BACKGROUND ?= bench bench-vc12
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
@@ -48,6 +49,10 @@ ci-tools:
 # Sign-off of the sources, the bench, its coverage and the mutants at the top
 ci-bench:
 	$(SIGNOFF) run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
+
+# The top testbench at 12 VCs, built in Verilator
+ci-bench-vc12:
+	$(MAKE) --no-print-directory bench-vc12
 
 # The partition through global placement, scan stitching and legalization, the floorplan check and the
 # netlist of the placed stage
