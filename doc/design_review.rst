@@ -64,7 +64,7 @@ Later faults, found by runs of the built design and by reading its layout and si
    * - DR-10
      - About 2,100 bus bits cross the spine at the north end and needed 80% of the tracks over row 3 and the north end.
      - minor
-     - The crossing also uses M6 over row 2.
+     - The crossing also uses M6 over row 2, and the north end is built 69.93 um tall (run 4).
      - global-route congestion of the top, bus plan
    * - DR-11
      - At NUM_VC = 6 a reservation above 127 cannot go out in one batch.
@@ -122,8 +122,8 @@ Later faults, found by runs of the built design and by reading its layout and si
      - A consumer takes one flit every 20 cycles from a port with three backlogged VCs. Each accept lets a burst of reads issue, all but the first are dropped, and the round robin comes back to the same VC, so the other two are never delivered.
      - yes
      - serious
-     - After a drop the port's round robin points at the dropped flit's VC.
-     - slowready (2 to 8 backlogged VCs), scheduler model
+     - After the first drop since the port's last take, the round robin points at the dropped flit's VC.
+     - slowready (2 to 8 backlogged VCs), turns (up to 11 at 12 VCs), scheduler model
    * - R2-3
      - Every reservation is lent out as credit, and 100 slots are moved from an idle VC to another. The idle VC never uses or returns its credits, so the increase never completes.
      - yes
