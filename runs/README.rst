@@ -45,6 +45,8 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 25, as 24 with pins aimed          detailed route   --          --          --         6% of die over 115%          525     --           2026-12-22-clock-balance
    rxb_top      run 26, as 24 with gates x2 to x4      final            -13.2       -173.4      +28.2      --                           0       --           2026-12-22-clock-balance
    rxb_top      run 27, routed balance and trim        final            -11.1       -39.3       +24.6      --                           0       --           2026-12-22-clock-balance
+   rxb_top      run 28, mended RTL                     output ECO       --          --          --         1,732 (ECO reroute)          11,487  --           2026-12-23-top-relayout
+   rxb_top      run 29, slew margin 20%                final            -41.6       -2,449      +28.2      --                           0       --           2026-12-23-top-relayout
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition. Release 1.0 is run
