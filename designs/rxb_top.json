@@ -58,9 +58,9 @@
       "+test=slowready,turns,batchgrant",
       "+test=reset,creditedge",
       "+test=poolfull",
-      "+test=config,vcstatus",
+      "+test=config,vcstatus,reservestatus",
       "+test=errors",
-      "+test=drain,portmove",
+      "+test=drain,portmove,portstatus",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=shared,ports"

@@ -1987,6 +1987,236 @@ module rxb_tb;
     check_counters("portmove");
   endtask
 
+  // A RESERVE write is an increase or a decrease against the reservation in force, never against
+  // a pending target. VCSTATUS bit 14 read one to four cycles after the write must show that.
+  task automatic run_reservestatus();
+    logic [31:0] value;
+    int target;
+    int rest;
+    int each;
+    int share;
+    int high;
+    int low;
+    int other;
+    int waited;
+
+    // fill the pool so that VC 2 cannot reach 600 while 64 is in force
+    target = 600;
+    note($sformatf("reservestatus: VC 1 fills the pool, VC 2 has %0d in force and %0d pending", RESERVE_DEFAULT, target));
+    rest = RESERVE_LIMIT - 3 * RESERVE_DEFAULT - (target - RESERVE_DEFAULT);
+    each = rest / (NUM_VC - 3);
+    for (int v = 3; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'((v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each));
+    share = USABLE - (RESERVE_LIMIT - (target - RESERVE_DEFAULT));
+    config_write(REG_BORROW + 8'd1, 32'(share));
+    model.ready_mode[1] = READY_NEVER;
+    model.stream_mask = 16'b10;
+    model.stream_cap = 0;
+    waited = 0;
+    while (model.held(1) < RESERVE_DEFAULT + share && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    tick(100);
+    note($sformatf("reservestatus: VC 1 holds %0d flits, %0d slots held or credited", model.held(1), model.committed()));
+    status_after_write(REG_RESERVE + 8'd2, 32'(target), 2, 1, value);
+    if (!value[STATUS_PENDING_RESERVE])
+      model.fail($sformatf("reservestatus: increase of VC 2 to %0d on a full pool shows bit 14 clear (%h)", target, value));
+
+    // write 100, below the pending target and above the reservation in force
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      config_write(REG_RESERVE + 8'd2, 32'(target));
+      status_after_write(REG_RESERVE + 8'd2, 32'd100, 2, spacing, value);
+      note($sformatf("reservestatus: VCSTATUS[2] %h, %0d cycles after RESERVE[2] = 100", value, spacing));
+      if (!value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("reservestatus: RESERVE[2] = 100 with %0d in force and %0d pending is an increase, but VCSTATUS[2] read %0d cycles later shows bit 14 clear (%h)",
+                             RESERVE_DEFAULT, target, spacing, value));
+    end
+
+    // write 30, below both, which takes effect at once
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      config_write(REG_RESERVE + 8'd2, 32'(target));
+      status_after_write(REG_RESERVE + 8'd2, 32'd30, 2, spacing, value);
+      if (value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("reservestatus: RESERVE[2] = 30 is a decrease, but VCSTATUS[2] read %0d cycles later shows bit 14 set (%h)",
+                             spacing, value));
+    end
+
+    // drain and restore
+    model.stream_mask = '0;
+    model.ready_mode[1] = READY_ALWAYS;
+    wait_quiet(4000, "reservestatus pool drain");
+    config_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT));
+    config_write(REG_BORROW + 8'd1, 32'(BORROW_DEFAULT));
+    for (int v = 3; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'(RESERVE_DEFAULT));
+    wait_not_pending(2, STATUS_PENDING_RESERVE, 600, "reservestatus restore");
+
+    // decrease from above 1024 on an idle pool
+    high = 1100;
+    low = 1050;
+    other = (RESERVE_LIMIT - high - RESERVE_DEFAULT) / (NUM_VC - 2);
+    if (other > RESERVE_DEFAULT) other = RESERVE_DEFAULT;
+    note($sformatf("reservestatus: VC 2 decreases from %0d in force to %0d", high, low));
+    for (int v = 1; v < NUM_VC; v++) if (v != 2) config_write(REG_RESERVE + 8'(v), 32'(other));
+    config_write(REG_RESERVE + 8'd2, 32'(high));
+    wait_not_pending(2, STATUS_PENDING_RESERVE, 1000, "reservestatus increase to 1100");
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      status_after_write(REG_RESERVE + 8'd2, 32'(low), 2, spacing, value);
+      note($sformatf("reservestatus: VCSTATUS[2] %h, %0d cycles after RESERVE[2] = %0d", value, spacing, low));
+      if (value[STATUS_PENDING_RESERVE])
+        model.fail($sformatf("reservestatus: RESERVE[2] = %0d with %0d in force is a decrease, but VCSTATUS[2] read %0d cycles later shows bit 14 set (%h)",
+                             low, high, spacing, value));
+      config_write(REG_RESERVE + 8'd2, 32'(high));
+      wait_not_pending(2, STATUS_PENDING_RESERVE, 1000, "reservestatus increase to 1100");
+    end
+    config_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT));
+    for (int v = 1; v < NUM_VC; v++) begin
+      if (v == 2) continue;
+      config_write(REG_RESERVE + 8'(v), 32'(RESERVE_DEFAULT));
+      wait_not_pending(v, STATUS_PENDING_RESERVE, 600, "reservestatus restore");
+    end
+    send_data(2);
+    wait_quiet(200, "reservestatus end");
+    check_counters("reservestatus");
+  endtask
+
+  // Queue one flit of a VC: a data flit, or a request whose response is the flit of VC 0
+  task automatic queue_flit(input int v);
+    longint tag;
+    if (v == 0) queue_request(OP_READ, REG_ID, 32'd0, '1, tag);
+    else send_data(v);
+  endtask
+
+  task automatic queue_status(input int v, output longint tag);
+    queue_request(OP_READ, REG_VCSTATUS + 8'(v), 32'd0, 32'h0, tag);
+  endtask
+
+  // Return bit 15 of an answered VCSTATUS read
+  function automatic bit port_pending_shown(input longint tag, input string what);
+    if (!model.response_value.exists(tag)) begin
+      model.fail($sformatf("portstatus: %s: VCSTATUS read never answered", what));
+      return 0;
+    end
+    return model.response_value[tag][STATUS_PENDING_PORT];
+  endfunction
+
+  // A flit of the VC waits in the output register of its stalled port while PORT[v] is written to
+  // another port, to it again and back. The change stays pending through the second write, since
+  // that write still names a new port, and the write back cancels it: bit 15 clears and the VC stays.
+  task automatic held_rewrite(input int v);
+    int home;
+    int away;
+    int away_before;
+    longint tag;
+    longint first;
+    longint again;
+    longint back;
+    home = model.port_now[v];
+    away = (home + 2) % NUM_PORTS;
+    note($sformatf("portstatus: VC %0d held on port %0d, PORT[%0d] = %0d twice, then %0d", v, home, v, away, home));
+    model.ready_mode[home] = READY_NEVER;
+    queue_flit(v);
+    tick(30);
+    away_before = model.delivered_on[v][away];
+    queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(away), '1, tag);
+    queue_status(v, first);
+    queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(away), '1, tag);
+    queue_status(v, again);
+    queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(home), '1, tag);
+    queue_status(v, back);
+    queue_flit(v);
+    tick(40);
+    model.ready_mode[home] = READY_ALWAYS;
+    wait_quiet(500, "portstatus held flit");
+    if (!port_pending_shown(first, "first write"))
+      model.fail($sformatf("portstatus: VC %0d: PORT[%0d] = %0d with a flit held on port %0d shows bit 15 clear", v, v, away, home));
+    if (!port_pending_shown(again, "second write"))
+      model.fail($sformatf("portstatus: VC %0d: a second PORT[%0d] = %0d while the flit is held shows bit 15 clear, the change must stay pending",
+                           v, v, away));
+    if (port_pending_shown(back, "write back"))
+      model.fail($sformatf("portstatus: VC %0d: PORT[%0d] = %0d names the port in force, but bit 15 stays set", v, v, home));
+    if (model.delivered_on[v][away] != away_before)
+      model.fail($sformatf("portstatus: VC %0d delivered %0d flits on port %0d after its change was cancelled",
+                           v, model.delivered_on[v][away] - away_before, away));
+  endtask
+
+  // One flit of the VC is sent, and PORT[v] is written the given number of cycles later (earlier
+  // when negative) while the port is stalled. A flit that comes out on the old port was issued before the write, so the
+  // change must show pending until the flit is transferred. A flit that comes out on the new port
+  // was not, so the change must apply at once. Returns 1 when the flit used the old port.
+  task automatic flight_move(input int v, input int port, input int offset, output bit old_port);
+    int target;
+    int old_count;
+    bit early;
+    bit late;
+    longint tag;
+    longint early_tag;
+    longint late_tag;
+    target = (port + 1) % NUM_PORTS;
+    model.ready_mode[port] = READY_NEVER;
+    old_count = model.delivered_on[v][port];
+    if (offset < 0) begin
+      queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(target), '1, tag);
+      queue_status(v, early_tag);
+      tick(-offset);
+      queue_flit(v);
+    end else begin
+      queue_flit(v);
+      tick(offset);
+      queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(target), '1, tag);
+      queue_status(v, early_tag);
+    end
+    tick(12);
+    queue_status(v, late_tag);
+    tick(12);
+    model.ready_mode[port] = READY_ALWAYS;
+    wait_quiet(500, "portstatus flight");
+    old_port = (model.delivered_on[v][port] != old_count);
+    early = port_pending_shown(early_tag, "early read");
+    late = port_pending_shown(late_tag, "late read");
+    if (old_port && !(early && late))
+      model.fail($sformatf("portstatus: VC %0d, write at offset %0d from its flit: the flit came out on old port %0d, so it was issued, but VCSTATUS shows bit 15 %b then %b while the port stalled",
+                           v, offset, port, early, late));
+    if (!old_port && (early || late))
+      model.fail($sformatf("portstatus: VC %0d, write at offset %0d from its flit: nothing was issued, but VCSTATUS shows bit 15 %b then %b",
+                           v, offset, early, late));
+
+    // move back while idle
+    queue_request(OP_WRITE, REG_PORT + 8'(v), 32'(port), '1, tag);
+    wait_quiet(200, "portstatus move back");
+  endtask
+
+  task automatic run_portstatus();
+    int pending_count;
+    int at_once;
+    bit old_port;
+
+    for (int v = 0; v < NUM_VC; v++) held_rewrite(v);
+    check_counters("portstatus");
+
+    note("portstatus: port changes from 6 cycles before to 9 cycles after one flit, each VC on each port");
+    for (int v = 0; v < NUM_VC; v++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (model.port_now[v] != port) begin
+          config_write(REG_PORT + 8'(v), 32'(port));
+          wait_quiet(200, "portstatus move");
+        end
+        pending_count = 0;
+        at_once = 0;
+        for (int offset = -6; offset < 10; offset++) begin
+          flight_move(v, port, offset, old_port);
+          if (old_port) pending_count++;
+          else at_once++;
+        end
+        note($sformatf("portstatus: VC %0d on port %0d: %0d writes met the flit in flight, %0d applied at once", v, port, pending_count, at_once));
+        if (pending_count == 0 || at_once == 0)
+          model.fail($sformatf("portstatus: VC %0d on port %0d: the offsets did not cross the flit's flight", v, port));
+      end
+      config_write(REG_PORT + 8'(v), 32'(v % NUM_PORTS));
+      wait_quiet(200, "portstatus restore");
+    end
+    check_counters("portstatus");
+  endtask
+
   // Main
   initial begin
     rst_n = 0;
@@ -2034,6 +2264,8 @@ module rxb_tb;
             "vcstatus": run_vcstatus();
             "ports": run_ports();
             "portmove": run_portmove();
+            "portstatus": run_portstatus();
+            "reservestatus": run_reservestatus();
             "errors": run_errors();
             "drain": run_drain();
             "random": run_random();
