@@ -92,4 +92,5 @@ The routed top, on the flow's extraction without derates: partition clock pins 4
 slow corner (spread 6.0 ps) and 271.4 to 278.2 ps at the fast one (6.8 ps); the top's registers meet the
 partitions' within +1.6 ps (slow) and -5.8 ps (fast). The four-state run passed, the scan shift passed
 through 16 of 16 chains in the top and 4 of 4 in the partition, the SLVT share is 9.95% in the top and 0% in
-the partition, and the six channels are within 12 um.
+the partition, the six channels are within 12 um, and idle power is 1.1% (partition) and 7.9% (top, 3.44
+against 43.50 mW) of busy power at TT.
