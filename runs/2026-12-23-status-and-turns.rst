@@ -79,3 +79,104 @@ at 12 VCs. The core's unit testbench passed at 6 and 12 VCs.
 
 Synthesis, layout, the equivalence check, timing and the sign-off were not run on the change, so the
 top's layout and its figures are still those of the earlier RTL.
+
+Top mutants after the mends
+---------------------------
+
+The sign-off's mutant check on this RTL had caught 24 of the 30 mutants drawn over all modules. Survivors
+6, 8, 9 and 25 change nothing that a port shows (see Chatham-RXB Specification, section Logic that no
+port observes) and were left. Mutants 12 and 24 of that draw, and 99 and 101 of the control draw, sit in
+the logic that the VCSTATUS mends added:
+
+.. table:: Survivors in the mended logic
+
+   ======  =======  ==============================================================================
+   Number  Draw     Change
+   ======  =======  ==============================================================================
+   12      all      bit 10 of a VC's applied reservation inverted where the decoder selects it
+                    (``current_applied``), which decides VCSTATUS bit 14 one cycle after a RESERVE write
+   24      all      ``pending_q[v] && !busy[v]`` stuck at 1 in the logic of ``port_q``, so ``port_q``
+                    takes ``pending_port_q`` whenever no PORT write hits the VC
+   99      control  one issue stage's VC compare stuck at 0 in the busy check of a pending port change
+   101     control  ``!engaged[v]`` inverted in the condition that decides a PORT write at once
+   ======  =======  ==============================================================================
+
+Two bench modes were added, ``reservestatus`` (run with ``config,vcstatus``) and ``portstatus`` (run with
+``drain,portmove``). Each check holds a rule of Chatham-RXB Interfaces, Configuration:
+
+.. table:: New checks
+
+   ==============  ==========================================================  ==================================
+   Mode            Stimulus and check                                          Rule
+   ==============  ==========================================================  ==================================
+   reservestatus   full pool, 64 in force and 600 pending on VC 2, then        a new value is an increase or a
+                   RESERVE[2] = 100: bit 14 set 1 to 4 cycles later, and        decrease against the reservation
+                   RESERVE[2] = 30: bit 14 clear                               in force, not a pending target
+   reservestatus   idle pool, 1100 in force on VC 2, RESERVE[2] = 1050:        a decrease takes effect at once
+                   bit 14 clear 1 to 4 cycles later
+   portstatus      one flit of each VC held on its stalled port, PORT written  a PORT write that names a new port
+                   to another port twice and then back: bit 15 set after       stays pending while a flit of the
+                   both writes, clear after the write back, and no flit on     VC is issued and not yet
+                   the other port                                              transferred
+   portstatus      each VC on each port, one flit, PORT written from 6 cycles  the same, and a change of a VC with
+                   before to 9 cycles after it with the port stalled: bit 15   nothing issued applies at once
+                   set in two reads during the stall exactly when the flit
+                   comes out on the old port
+   ==============  ==========================================================  ==================================
+
+The reference model now counts each VC's flits by port, and it checks as before that every flit is
+delivered once and in order.
+
+Each mutant was first applied by hand to a scratch copy of ``rtl/`` outside the tree, with the mutated term
+selected by a plusarg so that one build serves every VC, port and stage. Mutant 24 was written as
+``port_q`` loading ``pending_port_q`` in every cycle without a PORT write.
+
+.. table:: Hand-made mutants at 6 VCs
+
+   ==========================================  =========================  =========================================
+   Mutant                                      Old runs                   New mode
+   ==========================================  =========================  =========================================
+   12, VC 0 or VC 2                            pass                       ``reservestatus`` fails, write of 100
+   24, VC 0, 1, 3 or 4                         ``config,vcstatus`` and    ``portstatus`` fails, second write and
+                                               ``drain,portmove`` pass    write back
+   99, VC 1 on port 1, stages 0 to 7           ``drain,portmove`` passes  ``portstatus`` fails, bit 15 clear while
+                                                                          the flit waits on the old port
+   99, VC 0 on port 2 and VC 5 on port 3,      not run                    ``portstatus`` fails the same way
+   stages 0, 1, 2 and 7
+   101 confined to ``pending_port_q``, VC 0    not run                    ``portstatus`` passes
+   ==========================================  =========================  =========================================
+
+At stages 0 to 2 of mutant 99 the core's own assertion (pointer returns for a VC of another port) stops
+the run first. Those stages were therefore run again with ``+verilator+noassert``, as the sign-off's mutant
+runs carry no assertions, and the bit 15 check failed on its own. Without the mutants every run passed.
+
+Read as a change of ``pending_port_q`` alone, mutant 101 is equivalent, since both branches load
+``port_wr_value`` and a port change always hits the VC. The sign-off's mutant inverts the ``!engaged[v]``
+term that the same condition also gives ``port_q``, ``port_onehot_q`` and ``pending_q``, so a VC with a
+flit in flight moves at once. ``portstatus`` shows this when VC 0 is moved with a response held on its
+stalled port:
+
+.. code-block:: text
+
+   [88] ERROR VC 0 flit 1 data differs: got 00000000000000020000000200003082 expected 00000000000000015258010600000081
+
+The sign-off's own check (``signoff run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants``,
+in ``build/signoff/mutants_check``) was then run once with both modes in the list:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 225 s
+   FAIL  mutants      2 of 3 items passed, 977 s
+           fail pending/all: nothing fails under the pending row rxb_top:mutants:all: remove the row
+
+Its mutant items read:
+
+.. code-block:: text
+
+   86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
+
+Mutants 12 and 24 were caught by the new modes, and 99 and 101 by ``portstatus``. The survivors of the draw
+over all modules are 6, 8, 9 and 25. The one failing item is the pending row for that draw, which the
+figure no longer needs. The row is kept in the sign-off configuration, outside the testbench, and was not
+changed.
