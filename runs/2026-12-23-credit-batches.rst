@@ -73,5 +73,5 @@ What failed or was not run: drain,portmove at 12 VCs stops at the 60,000-cycle w
 of 300,000 cycles it reports ``portmove: port 1 ran dry before the last move`` for ports 1 to 3. It was
 not run at 12 VCs on the old RTL, so whether it failed there too is not known. The RTL of the first of
 the two commits, with only the first mend, was not simulated on its own. The sign-off command, the
-gate-level runs and the layout were not run. The top's layout is of earlier RTL, so its netlist still
-holds both defects.
+gate-level runs and the layout were not run in these bench runs; the top's new layout and its sign-off are
+in runs/2026-12-23-top-relayout and runs/2026-12-23-signoff.

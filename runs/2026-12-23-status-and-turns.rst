@@ -77,8 +77,8 @@ watchdog at 60,000 and at 200,000 cycles, on the old RTL as well as with the cha
 waits for VC 4 to hold 1,800 flits, more than one VC can hold at 12 VCs. That run is therefore unchecked
 at 12 VCs. The core's unit testbench passed at 6 and 12 VCs.
 
-Synthesis, layout, the equivalence check, timing and the sign-off were not run on the change, so the
-top's layout and its figures are still those of the earlier RTL.
+Synthesis, layout, the equivalence check, timing and the sign-off were not run in these bench runs; the
+top's new layout and its sign-off are in runs/2026-12-23-top-relayout and runs/2026-12-23-signoff.
 
 Top mutants after the mends
 ---------------------------
@@ -178,5 +178,4 @@ Its mutant items read:
 
 Mutants 12 and 24 were caught by the new modes, and 99 and 101 by ``portstatus``. The survivors of the draw
 over all modules are 6, 8, 9 and 25. The one failing item is the pending row for that draw, which the
-figure no longer needs. The row is kept in the sign-off configuration, outside the testbench, and was not
-changed.
+figure no longer needs, so the row was taken off ``signoff/pending``.
