@@ -56,6 +56,7 @@ written:
   FAIL  slack        41 of 42 items passed, 7107 s
           fail setup/func/SS: -0.009523 ns (at least 0), u_config.port_write_vc[0]$_DFFE_PP_/QN to u_core.rd_cmd_fresh[1]$_SDFF_PP0_/D; 8 of 46274 endpoints miss, by 0.03356 ns in all
   PASS  corners      11 of 11 items passed, 7107 s
+  PASS  drc          3 of 3 items passed, 8052 s
 
 The mutants are drawn from the RTL, so the mended RTL gave a new draw. Its survivors are 6, 8, 9 and 25 of
 the earlier draw's kinds, and 12 and 24 in the logic that the VCSTATUS mend added (the applied reservation
@@ -65,8 +66,8 @@ that the decoder compares, and the core's port register during a pending change)
 The slack check agrees with the same check run alone (``--only slack``) on the same build before this run,
 which gave +10.5 ps of hold at the fast corner. The bench of commit ``16f38be`` catches 26 of the 30 mutants
 of this draw and 20 of 20 in control logic, in the sign-off's mutant check alone
-(runs/2026-12-23-status-and-turns), so the mutants row left the pending list. The drc, routing and ir checks
-and the timing audit (sdc, clocks, constrained, exceptions) had not ended at that time.
+(runs/2026-12-23-status-and-turns), so the mutants row left the pending list. The routing and ir checks and the
+timing audit (sdc, clocks, constrained, exceptions) had not ended at that time.
 
 Flat timing
 -----------
