@@ -28,8 +28,7 @@ module rxb_config
   output logic [NUM_VC-1:0][COUNT_BITS-1:0] borrow_limit,
   output logic [NUM_VC-1:0] reserve_write,
   output logic [NUM_VC-1:0] borrow_write,
-  output logic port_write_valid,
-  output vc_t port_write_vc,
+  output logic [NUM_VC-1:0] port_write_hit,
   output logic [1:0] port_write_value
 );
 
@@ -307,17 +306,20 @@ module rxb_config
     end
   end
 
+  // A PORT write reaches the core as one strobe a VC, decoded here, because the core withholds the
+  // VC's request in the cycle of the write and the decode would otherwise head the scheduler's path.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_write_valid <= 1'b0;
-    end else begin
-      port_write_valid <= write_ok && hit_port;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (!rst_n) begin
+        port_write_hit[v] <= 1'b0;
+      end else begin
+        port_write_hit[v] <= write_ok && hit_port && (address_vc == VC_BITS'(v));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_ok && hit_port) begin
-      port_write_vc <= address_vc;
       port_write_value <= value[1:0];
     end
   end

@@ -11,8 +11,7 @@ module rxb_core
   input  logic alloc_valid,
   input  vc_t alloc_vc,
 
-  input  logic port_wr_valid,
-  input  vc_t port_wr_vc,
+  input  logic [NUM_VC-1:0] port_wr_hit,
   input  logic [1:0] port_wr_value,
 
   input  logic [NUM_BANKS-1:0] ptr_valid,
@@ -911,7 +910,7 @@ module rxb_core
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       engaged[v] = won_q[v] ? engaged_won_q[v] : engaged_held_q[v];
-      port_write_hit[v] = port_wr_valid && (port_wr_vc == VC_BITS'(v));
+      port_write_hit[v] = port_wr_hit[v];
       port_change[v] = port_write_hit[v] && (port_wr_value != port_q[v]);
     end
   end

@@ -46,6 +46,8 @@ module rxb_credit
   logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve;
   logic [NUM_VC-1:0] granted_nonzero;
   logic [NUM_VC-1:0][CREDIT_BITS-1:0] batch_credit;
+  logic [NUM_VC-1:0][CREDIT_BITS-1:0] granted_kept;
+  logic [NUM_VC-1:0][CREDIT_BITS-1:0] granted_sent;
   logic [15:0] credit_ready;
 
   // batch state
@@ -210,6 +212,8 @@ module rxb_credit
     for (int v = 0; v < NUM_VC; v++) begin
       update_hit[v] = update_valid && update_vc == VC_BITS'(v);
       batch_credit[v] = unsent[v] + (update_hit[v] ? update_grant : '0);
+      granted_kept[v] = granted[v] - CREDIT_BITS'(arrival[v]);
+      granted_sent[v] = granted[v] + batch_credit[v] - CREDIT_BITS'(arrival[v]);
     end
   end
 
@@ -415,11 +419,12 @@ module rxb_credit
         reserve[v] <= COUNT_BITS'(RESERVE_DEFAULT);
         reserve_pending[v] <= 1'b0;
       end else begin
-        granted[v] <= granted[v] - CREDIT_BITS'(arrival[v]) + (send ? batch_credit[v] : '0);
+        // Both sums are formed ahead of the send decision, which only selects between them.
+        granted[v] <= send ? granted_sent[v] : granted_kept[v];
 
         // Leave the batch out of the flag for one edge, because the flit sampled at the edge that
         // presents the batch was sent before it.
-        granted_nonzero[v] <= (granted[v] - CREDIT_BITS'(arrival[v])) != '0;
+        granted_nonzero[v] <= granted_kept[v] != '0;
 
         if (send) begin
           unsent[v] <= '0;

@@ -56,8 +56,10 @@ module rxb_output_stage
   slot_t entry_slot [ENTRIES];
   logic [ENTRIES-1:0] head_q;
   logic [ENTRIES-1:0] tail_q;
-  // The head select drives every output bit, so each slice of the data bus has its own copy.
+  // The head select drives every output bit, so each slice of the data bus has its own copy, and
+  // the VC, type and error fields have one more.
   logic [ENTRIES-1:0] select_q [COPIES];
+  logic [ENTRIES-1:0] select_side_q;
   logic [ENTRIES-1:0] head_next;
   logic [ENTRIES-1:0] tail_next;
   logic valid_next;
@@ -101,6 +103,7 @@ module rxb_output_stage
       for (int c = 0; c < COPIES; c++) begin
         select_q[c] <= '0;
       end
+      select_side_q <= '0;
     end else begin
       consk_valid <= valid_next;
       skid_valid <= skid_next;
@@ -111,6 +114,7 @@ module rxb_output_stage
       for (int c = 0; c < COPIES; c++) begin
         select_q[c] <= valid_next ? head_next : '0;
       end
+      select_side_q <= valid_next ? head_next : '0;
     end
   end
 
@@ -141,9 +145,9 @@ module rxb_output_stage
         consk_data[c * SLICE_BITS +: SLICE_BITS] = consk_data[c * SLICE_BITS +: SLICE_BITS]
           | (select_q[c][e] ? entry_data[e][c * SLICE_BITS +: SLICE_BITS] : '0);
       end
-      consk_vc = consk_vc | (select_q[0][e] ? entry_vc[e] : '0);
-      consk_type = consk_type | (select_q[0][e] ? entry_type[e] : '0);
-      consk_err = consk_err | (select_q[0][e] ? entry_err[e] : '0);
+      consk_vc = consk_vc | (select_side_q[e] ? entry_vc[e] : '0);
+      consk_type = consk_type | (select_side_q[e] ? entry_type[e] : '0);
+      consk_err = consk_err | (select_side_q[e] ? entry_err[e] : '0);
       head_vc = head_vc | (head_q[e] ? entry_vc[e] : '0);
       output_slot = output_slot | (head_q[e] ? entry_slot[e] : '0);
       // the skid place is the entry after the head

@@ -74,8 +74,7 @@ module rxb_top
   logic [NUM_VC-1:0][COUNT_BITS-1:0] occupancy;
   logic [NUM_VC-1:0] reserve_pending;
   logic [NUM_VC-1:0][COUNT_BITS-1:0] reserve_applied;
-  logic port_write_valid;
-  vc_t port_write_vc;
+  logic [NUM_VC-1:0] port_write_hit;
   logic [1:0] port_write_value;
 
   // core
@@ -225,8 +224,7 @@ module rxb_top
     .borrow_limit(borrow_limit),
     .reserve_write(reserve_write),
     .borrow_write(borrow_write),
-    .port_write_valid(port_write_valid),
-    .port_write_vc(port_write_vc),
+    .port_write_hit(port_write_hit),
     .port_write_value(port_write_value)
   );
 
@@ -237,8 +235,7 @@ module rxb_top
     .window(window),
     .alloc_valid(ingress_accept),
     .alloc_vc(ingress_vc),
-    .port_wr_valid(port_write_valid),
-    .port_wr_vc(port_write_vc),
+    .port_wr_hit(port_write_hit),
     .port_wr_value(port_write_value),
     .ptr_valid(ptr_valid),
     .ptr_next(ptr_next),
@@ -670,7 +667,7 @@ module rxb_top
   // core when core_enable was high in the cycle before it.
   property core_quiet;
     @(posedge clk) disable iff (!reset_seen || rst_sync_n !== 1'b1)
-      !core_enable |-> !ingress_accept && !port_write_valid && (ptr_valid == '0) && (fs_offer_valid == '0)
+      !core_enable |-> !ingress_accept && (port_write_hit == '0) && (ptr_valid == '0) && (fs_offer_valid == '0)
         && (north_valid == '0) && (accept_valid == '0) && !wr_cmd_valid && (rd_cmd_valid == '0)
         && (pr_valid == '0) && (fs_take == '0) && !pool_busy && (bank_active == '0);
   endproperty

@@ -12,8 +12,7 @@ module tb_core;
 
   logic alloc_valid;
   vc_t alloc_vc;
-  logic port_wr_valid = 1'b0;
-  vc_t port_wr_vc = '0;
+  logic [NUM_VC-1:0] port_wr_hit = '0;
   logic [1:0] port_wr_value = '0;
 
   logic [NUM_BANKS-1:0] ptr_valid;
@@ -611,11 +610,10 @@ module tb_core;
   endtask
 
   task automatic port_write(input int vc, input int port);
-    port_wr_valid = 1'b1;
-    port_wr_vc = VC_BITS'(vc);
+    port_wr_hit = NUM_VC'(1) << vc;
     port_wr_value = 2'(port);
     cycles(1);
-    port_wr_valid = 1'b0;
+    port_wr_hit = '0;
   endtask
 
   // drain everything and check the pool is whole again
