@@ -91,7 +91,7 @@ A flit whose slot lies in any bank, on an idle channel (no other flit in the blo
 This holds also when the design has been idle long enough for every clock gate to close.
 Other traffic can add cycles beyond 13.
 A flit of another VC for the same port presented one cycle later can take the bank with its write and then the port's turn, so the first flit takes up to 15 cycles.
-While the other three ports stream, 3% of single flits to the fourth port take 14 to 16 cycles.
+While the other three ports stream, about 2% of single flits to the fourth port take more than 13 cycles (up to 5% in a run of 300), and no bound is given for them.
 
 Configuration
 -------------
