@@ -208,7 +208,8 @@ With single cycles of ready low at least nine cycles apart, a port then loses on
 A port that simply stopped while S was occupied would lose about eight more after each such gap.
 Closer single refusals drop flits, because S holds the one extra flit only until the gap of the withheld issue arrives eight cycles later.
 One VC of 200 flits drained against a refusal every p cycles moves 0.31 flit a cycle at p = 2, 0.33 at 3, 0.38 at 4, 0.44 at 6 and 0.57 at 8.
-A stream at the link's 0.8 flit a cycle into one port keeps the link's rate with one refusal in nine cycles or less often. With one refusal in eight or in six it keeps it when the link sends in four cycles of every five, and falls to 0.77 to 0.80 and to 0.72 to 0.78 when the link sends in random cycles.
+A stream at the link's 0.8 flit a cycle into one port keeps the link's rate with one refusal in nine cycles or less often.
+With one refusal in eight or in six it keeps it when the link sends in four cycles of every five, and falls to 0.77 to 0.80 and to 0.72 to 0.78 when the link sends in random cycles.
 A gap of two or more cycles can still drop a flit, and the rewind then repeats up to eight cycles of reads.
 
 A change of a VC's consumer port applies at once when the VC has nothing in flight, and its issue is withheld in the cycle in which the change is decided.
