@@ -904,10 +904,29 @@ module rxb_tb;
     check_counters("poolfull");
   endtask
 
-  task automatic run_config();
-    logic [31:0] value;
+  // The reservation of VC v (3 and up) that leaves the shared region with no room once VC 1 borrows it all
+  function automatic int pool_fill_reserve(input int v);
     int rest;
     int each;
+    rest = RESERVE_LIMIT - 64 - 3 * RESERVE_DEFAULT;
+    each = rest / (NUM_VC - 3);
+    return (v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each;
+  endfunction
+
+  // Fill the pool behind VC 1's stalled port, so that no reservation increase can complete; share is
+  // VC 1's borrow limit
+  task automatic fill_pool_behind_vc1(output int share);
+    for (int v = 3; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'(pool_fill_reserve(v)));
+    share = USABLE - (RESERVE_LIMIT - 64);
+    config_write(REG_BORROW + 8'd1, 32'(share));
+    model.ready_mode[1] = READY_NEVER;
+    model.stream_mask = 16'b10;
+    model.stream_cap = 0;
+    tick(RESERVE_DEFAULT + share + 200);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
     int share;
     int keep[NUM_VC];
     int moved;
@@ -957,18 +976,8 @@ module rxb_tb;
 
     // Leave little shared room, then let VC 1 take all of it
     note("config: reservation increase while VC 1 streams at its cap");
-    rest = RESERVE_LIMIT - 64 - 3 * RESERVE_DEFAULT;
-    each = rest / (NUM_VC - 3);
-    for (int v = 3; v < NUM_VC; v++) begin
-      keep[v] = (v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each;
-      config_write(REG_RESERVE + 8'(v), 32'(keep[v]));
-    end
-    share = USABLE - (RESERVE_LIMIT - 64);
-    config_write(REG_BORROW + 8'd1, 32'(share));
-    model.ready_mode[1] = READY_NEVER;
-    model.stream_mask = 16'b10;
-    model.stream_cap = 0;
-    tick(RESERVE_DEFAULT + share + 200);
+    fill_pool_behind_vc1(share);
+    for (int v = 3; v < NUM_VC; v++) keep[v] = pool_fill_reserve(v);
     note($sformatf("config: VC 1 holds %0d flits and %0d credits", model.held(1), model.link_credit[1]));
     config_read(REG_VCSTATUS + 8'd1, value);
     config_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT + 64));
@@ -1058,21 +1067,11 @@ module rxb_tb;
   // pending change that the write causes, and none where nothing is left to wait for
   task automatic run_vcstatus();
     logic [31:0] value;
-    int rest;
-    int each;
     int share;
 
     // fill the pool so that an increase of VC 2 cannot complete
     note("vcstatus: VC 1 fills the pool behind its stalled port");
-    rest = RESERVE_LIMIT - 64 - 3 * RESERVE_DEFAULT;
-    each = rest / (NUM_VC - 3);
-    for (int v = 3; v < NUM_VC; v++) config_write(REG_RESERVE + 8'(v), 32'((v == NUM_VC - 1) ? rest - each * (NUM_VC - 4) : each));
-    share = USABLE - (RESERVE_LIMIT - 64);
-    config_write(REG_BORROW + 8'd1, 32'(share));
-    model.ready_mode[1] = READY_NEVER;
-    model.stream_mask = 16'b10;
-    model.stream_cap = 0;
-    tick(RESERVE_DEFAULT + share + 200);
+    fill_pool_behind_vc1(share);
     note($sformatf("vcstatus: VC 1 holds %0d flits, %0d slots held or credited", model.held(1), model.committed()));
     for (int spacing = 1; spacing <= 4; spacing++) begin
       status_after_write(REG_RESERVE + 8'd2, 32'(RESERVE_DEFAULT + 20), 2, spacing, value);
