@@ -53,9 +53,10 @@ repair_timing -hold -hold_margin $hold_margin
 # Win back the setup that the hold buffers took
 # Hold buffers on the consumer ready inputs cost those paths up to 30 ps at the slow corner, so the
 # setup repair runs again on the extracted wires, with the hold margin kept. It aims 10 ps past zero,
-# because the rerouted nets come out a few picoseconds slower than their estimate. It only sizes and swaps:
-# its 2,083 buffers of run 30 took the reroute from 21,870 nets (run 29) to 28,524, and the detailed router
-# stopped with 391 violations at the foot of the north end, where it had closed without them.
+# because the rerouted nets come out a few picoseconds slower than their estimate. It skips its buffering
+# moves: with them its 2,083 buffers took the reroute from 21,870 nets (run 29) to 28,524, and the detailed
+# router stopped with 391 violations at the foot of the north end (run 30b). Without them it inserted 54,
+# and the route closed (run 30c).
 set eco_setup_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_buffering
 detailed_placement

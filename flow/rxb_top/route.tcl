@@ -54,9 +54,10 @@ report_worst_slack -min >> $reports/5_1_grt_timing.txt
 # against crosstalk (27,000 buffers), which no limit asks for and which overflows the north end. On the
 # placement estimate it finds almost nothing here (4 buffers in run 21), since the slew misses show only
 # on extracted wires.
-# Setup repair here only sizes and swaps. Allowed to buffer, it inserted 6,235 buffers for 7 ps of WNS and
-# a worse TNS (run 30), and their reroute overflowed the foot of the north end by 330,650 against 46,073
-# with sizing alone (run 29), which put the read buses into port 0's output stage at -248 ps.
+# Setup repair here skips its buffering moves. With them it inserted 6,235 buffers for 7 ps of WNS and a
+# worse TNS (run 30a), and their reroute overflowed the foot of the north end by 330,650 against 46,073 in
+# run 29, which put the read buses into port 0's output stage at -248 ps. Without them it still inserts
+# about 1,100 buffers by its other moves, and the reroute's overflow was 75,945 (run 30b).
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
