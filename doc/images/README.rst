@@ -7,5 +7,5 @@ script on the final DEF) draws each layout, and ImageMagick reduces it for the r
 
 - ``rxb_bank_route.png``: the routed partition, from the final database of the run recorded in
   ``runs/2026-12-20-bank-signoff.rst``.
-- ``rxb_top_final.png``: the routed top, from the final DEF of run 29 (``runs/2026-12-23-top-relayout.rst``,
-  built on commit ``836b022``), reduced to 420 pixels wide.
+- ``rxb_top_final.png``: the routed top, from the final DEF of run 30c (``runs/2026-12-23-timing-relayout.rst``,
+  built on commit ``8b55e58``), reduced to 420 pixels wide.
