@@ -72,7 +72,8 @@ if {[llength $removed]} {
 # read-bus output, is routed again as it stands: the router had taken one such net of 39 um over 274 um,
 # down across the partition and back, and alone it took 43 um.
 source [file join [file dirname [info script]] slew.tcl]
-for {set pass 1} {$pass <= 3} {incr pass} {
+proc slew_pass {pass} {
+  global block rc_rules results reports bottom top slew_limit
   extract_parasitics -ext_model_file $rc_rules
   write_spef $results/5_3_eco_slew.spef
   read_spef $results/5_3_eco_slew.spef
@@ -84,7 +85,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     dict set nets [$net getName] $net
   }
   puts "eco: pass $pass, [llength $pins] pins over the slew limit on the extracted routes, [dict size $drivers] buffers to strengthen"
-  if {![llength $pins]} break
+  if {![llength $pins]} {
+    return 0
+  }
   global_route -start_incremental
   foreach net [strengthen $drivers 1] {
     dict set nets [$net getName] $net
@@ -100,7 +103,89 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $reports/5_3_eco_slew${pass}_drc.rpt -verbose 1
   check_antennas
+  return [llength $pins]
 }
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[slew_pass $pass] == 0} break
+}
+
+# Buffer the nets that are still over the limit and have no buffer to strengthen
+# On run 30c seven read-bus nets of the two northmost partitions, each from a partition output to one gate
+# in the north end, came out of the passes above at 325 to 375 ps: the partition's output driver cannot be
+# made stronger, and routing them again did not shorten them. On run 30e a BUFx16f, the strongest buffer,
+# still gave 324 ps at its one load. Each such net with one load gets a buffer halfway between its driver
+# and its load, so that each half carries half the wire. Every other cell is held in place.
+proc halve_pass {} {
+  global block rc_rules results reports bottom top slew_limit dbu
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $results/5_3_eco_slew.spef
+  read_spef $results/5_3_eco_slew.spef
+  set halved {}
+  foreach name [slew_pins $slew_limit] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^(BUF\w+?)_ASAP7_75t_} [$master getName] -> kind] && [dict exists $::stronger_buffers $kind]} continue
+    lassign [$driver getAvgXY] found_driver x0 y0
+    set load [lsearch -inline -not [$net getITerms] $driver]
+    lassign [$load getAvgXY] found_load x1 y1
+    if {!$found_driver || !$found_load} {
+      error "eco: no pin position on net [$net getName]"
+    }
+    lappend halved [list $name [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] [$net getName]]
+  }
+  puts "eco: [llength $halved] nets over the slew limit without a buffer to strengthen get a buffer halfway"
+  if {![llength $halved]} {
+    return
+  }
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set nets {}
+  foreach entry $halved {
+    lassign $entry name x y net_name
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name slew_half -net_name slew_half
+    set out [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    dict set nets $net_name [$block findNet $net_name]
+    dict set nets [$out getName] $out
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again around the new buffers"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $reports/5_3_eco_half_drc.rpt -verbose 1
+  check_antennas
+}
+
+# Halve, then strengthen the new buffers' neighbours that the reroute takes over the limit (three pins of
+# up to 332 ps on run 30d), until no pin is left or after three rounds
+for {set pass 4} {$pass <= 6} {incr pass} {
+  halve_pass
+  if {[slew_pass $pass] == 0} break
+}
+extract_parasitics -ext_model_file $rc_rules
+write_spef $results/5_3_eco_slew.spef
+read_spef $results/5_3_eco_slew.spef
+puts "eco: [llength [slew_pins $slew_limit]] pins over the slew limit on the extracted routes at the end"
 release_partition_pins $guards
 
 # Fill the rows again and tie the fill to the supplies
