@@ -47,6 +47,12 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 27, routed balance and trim        final            -11.1       -39.3       +24.6      --                           0       --           2026-12-22-clock-balance
    rxb_top      run 28, mended RTL                     output ECO       --          --          --         1,732 (ECO reroute)          11,487  --           2026-12-23-top-relayout
    rxb_top      run 29, slew margin 20%                final            -41.6       -2,449      +28.2      --                           0       --           2026-12-23-top-relayout
+   rxb_top      run 30a, timing RTL changes            global route     -247.6      -40,208     --         330,650 (repair reroute)     --      --           2026-12-23-timing-relayout
+   rxb_top      run 30b, repair skips buffering        hold stage       --          --          --         75,945 (repair reroute)      391     --           2026-12-23-timing-relayout
+   rxb_top      run 30c, hold repair too               final            -42.2       -1,255      +18.0      --                           0       --           2026-12-23-timing-relayout
+   rxb_top      run 30d, nets halved once              final            -42.4       -1,259      +18.0      --                           0       --           2026-12-23-timing-relayout
+   rxb_top      run 30e, two more slew passes          final            -42.4       -1,266      +18.0      --                           0       --           2026-12-23-timing-relayout
+   rxb_top      run 30f, halving rounds                final            -42.4       -1,266      +18.0      --                           0       --           2026-12-23-timing-relayout
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition. Release 1.0 is run
