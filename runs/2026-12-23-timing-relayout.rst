@@ -174,14 +174,14 @@ func, none without a clock or a constraint):
    ==============  ========  ========
 
 func SS fails on the same ``cons3_ready`` paths (TNS -358.6 ps); the consumer outputs, which failed by
-33.7 ps on run 29, now pass. Own checks on run 30f: the clock report (partition clock pins within 12.1 ps
+33.7 ps on run 29, now pass, and ``make flat-timing-cases`` failed on both bad cases as it must. Own
+checks on run 30f: the clock report (partition clock pins within 12.1 ps
 at SS and 12.3 ps at FF routed, top registers +1.2 ps and -0.8 ps from the partitions), the scan shift of
-all 16 chains (2,714 to 2,715 flops), SLVT 9.99% of the top's cells, and six channels of at most 12 um all
-passed.
+all 16 chains (2,714 to 2,715 flops), SLVT 9.99% of the top's cells, six channels of at most 12 um, and
+idle power (top 7.3%, partition 1.1% of busy power at TT) all passed.
 
 What was not run or had not ended at landing: the top sign-off's drc, routing, ir and timing audit, so
-``runs/signoff.csv`` was not rewritten; the flat-timing bad cases, idle
-power, the IR sum and the hand-off views on this layout.
+``runs/signoff.csv`` was not rewritten; the IR sum and the hand-off views on this layout.
 
 Next: the ready inputs of port 3. Three causes show in the path: the capture registers' early clock, the
 hold buffer on the input, and the ready cone's fan-out to nine select copies; each needs a layout and a
