@@ -59,6 +59,11 @@ set_load 4.0 [all_outputs]
 # partitions' registers, so flat timing names the top register nearest that mean in port_reference_pin.
 if {[info exists ::port_reference_pin]} {
     set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} elseif {[info exists ::env(SYNTH_TOP)]} {
+    # Synthesis times a port delay on clk from the clock source, so an input would gain the whole tree's
+    # latency. The budgets go on a virtual clock of the same period, which counts from the registers' edge.
+    create_clock -name clk_ports -period $period
+    set outside [list -clock clk_ports]
 } else {
     source /opt/signoff/sdc.tcl
     set outside [at_mean_arrival clk]
@@ -74,7 +79,15 @@ set_output_delay {*}$outside -max 375 $credit
 # The layout flow sets flow_port_margin to time these ports tighter than their budgets, because its
 # extraction puts the north end's clock about 30 ps earlier than sign-off's does (run 17). Sign-off and the
 # hand-off views leave it unset.
-set port_margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0}]
+# Synthesis takes 100 ps off them. With the derates, sign-off sees the reference register's late clock and
+# an early one at the port register, about 108 ps apart and with no common path to credit (run 30f).
+if {[info exists ::flow_port_margin]} {
+    set port_margin $::flow_port_margin
+} elseif {[info exists ::env(SYNTH_TOP)]} {
+    set port_margin 100
+} else {
+    set port_margin 0
+}
 set_input_delay {*}$outside -min 0 $ready
 set_input_delay {*}$outside -max [expr {495 + $port_margin}] $ready
 set_output_delay {*}$outside -min 0 $consumer
