@@ -51,12 +51,13 @@ INPUTS_rxb_top_5_2_hold := $(wildcard $(BANK_VIEWS)/rxb_bank_FF.lib) flow/rxb_to
 INPUTS_rxb_top_5_route := flow/rxb_top/slew.tcl
 INPUTS_rxb_top_5_3_eco := flow/rxb_top/slew.tcl
 INPUTS_rxb_top_5_4_trim := $(wildcard $(BANK_VIEWS)/rxb_bank_FF.lib) flow/rxb_top/clock_balance.tcl
+INPUTS_rxb_top_5_5_setup := $(wildcard $(BANK_VIEWS)/rxb_bank_FF.lib) flow/rxb_top/slew.tcl
 
 # Layout stages of each level, in order
 STAGES_rxb_bank := 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_pdn 3_1_gplace 3_2_scan_stitch 3_3_place \
   4_cts 5_route 5_2_hold 6_final
 STAGES_rxb_top := 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_pdn 3_1_gplace 3_2_scan_stitch 3_3_place 4_cts \
-  5_route 5_2_hold 5_3_eco 5_4_trim 6_final
+  5_route 5_2_hold 5_3_eco 5_4_trim 5_5_setup 6_final
 STAGES := $(STAGES_$(LEVEL))
 SCRIPT_2_1_floorplan := floorplan.tcl
 SCRIPT_2_2_scan_swap := scan_swap.tcl
@@ -70,6 +71,7 @@ SCRIPT_5_route := route.tcl
 SCRIPT_5_2_hold := hold_eco.tcl
 SCRIPT_5_3_eco := eco.tcl
 SCRIPT_5_4_trim := trim.tcl
+SCRIPT_5_5_setup := setup_eco.tcl
 SCRIPT_6_final := final.tcl
 
 # Each stage's key is a hash of its inputs and of the key of the stage before it. A stage runs again

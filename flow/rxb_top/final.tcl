@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage 5_4_trim
+open_stage 5_5_setup
 
 # Write the layout for sign-off and the netlist before extraction
 save_stage 6_final
