@@ -53,6 +53,9 @@ runs that decided something are in this folder, named by date and subject.
    rxb_top      run 30d, nets halved once              final            -42.4       -1,259      +18.0      --                           0       --           2026-12-23-timing-relayout
    rxb_top      run 30e, two more slew passes          final            -42.4       -1,266      +18.0      --                           0       --           2026-12-23-timing-relayout
    rxb_top      run 30f, halving rounds                final            -42.4       -1,266      +18.0      --                           0       --           2026-12-23-timing-relayout
+   rxb_top      run 31a, ports timed in synthesis      final            -23.5       -274        +28.2      --                           0       --           2026-12-23-port-synthesis
+   rxb_top      run 31b, sizing-only setup stage       final            -23.5       -274        +28.2      --                           0       --           2026-12-23-port-synthesis
+   rxb_top      run 31c, spare hold buffers out        final            -23.5       -191        +28.2      --                           0       --           2026-12-23-port-synthesis
    ===========  =====================================  ===============  ==========  ==========  =========  ===========================  ======  ===========  ==================================
 
 Top area is the top's own cells; partition area is the standard cells of one partition. Release 1.0 is run
