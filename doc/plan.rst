@@ -522,6 +522,11 @@ Ports                                         Direction   Delay (ns)   Left insi
 It moves the ring's head and decides the take, drop and accept, about 50 registers of the port, and never reaches the 512-bit entries, which load from the tail pointer alone.
 It also decides the take, drop and accept of the port, and these are registered in the output stage, so ``consk_ready`` reaches no register outside it (see `Chains, epochs, drop and rewind`_).
 
+Sign-off counts a port delay from the reference register's late clock and takes the port register's clock early.
+With 5% derates on either side of a clock tree of about 1.0 ns and no common path to credit, the consumer ports lose about 0.1 ns (0.108 ns on run 30f, runs/2026-12-23-port-synthesis).
+Synthesis sees no tree, so it times the consumer ports 0.100 ns tighter, with every port delay counted from the registers' edge.
+The layout flow, which has the tree, times them 0.030 ns tighter for the difference between its extraction and sign-off's at the north end.
+
 Power
 -----
 

@@ -130,3 +130,59 @@ The other own checks on run 31c all passed:
 - SLVT at 8.04% of the top's cells;
 - six channels of at most 12 um;
 - idle power at 7.8% of busy power at TT (3.40 against 43.48 mW).
+
+Sign-off of run 31c
+-------------------
+
+The top's sign-off (``signoff run signoff/rxb_top.toml -j 12 --record``) ran on the tree of commit
+``154bf17`` (final DEF md5 ``f9925eeba975f5``), beside CI, with the partition's sign-off folder of
+runs/2026-12-23-signoff (same partition DEF). It took 11,111 s and ended:
+
+::
+
+  FAIL  slack        42 of 43 items passed, 5996 s
+          fail pending/setup/func/SS: nothing fails under the pending row rxb_top:slack:setup/func/SS: remove the row
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail rxb_bank: build/signoff/rxb_bank/report.json says PASS, but changed since: rtl/top/rxb_credit.sv, rtl/top/rxb_config.sv, rtl/top/rxb_output_stage.sv, rtl/top/rxb_core.sv, rtl/top/rxb_top.sv
+  SIGNOFF FAIL rxb_top (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, size, structure, design, equiv, bench, coverage, crossings, placement,
+gatesim, rtl, mutants, lvs, power, drc, parasitics, electrical (13 of 13), corners, grid, macros, ir,
+exceptions, clocks, constrained, sdc, routing and goals.
+
+Both failures are of the run's inputs, not of the layout:
+
+- The slack check met every mode and corner, and failed only on the pending row of run 30f's miss. The
+  run read ``signoff/pending`` when it started, and the row was taken out during the run. The slack check
+  alone on the same build, with the row gone (``--only slack``), passed:
+
+  ::
+
+    PASS  slack        42 of 42 items passed, 2702 s
+    figures: period_ns=0.941 setup_slack_ns=0.008536 hold_slack_ns=0.003369
+
+- The levels check counts the partition's SIGNOFF PASS against every source file that its configuration
+  reads, and that run predates the top RTL of commit ``17ba396``. The partition's layout is unchanged, but
+  its sign-off has to run again on the current tree. It was not run in this session, since it takes about
+  110 minutes. ``signoff/pending`` lists it.
+
+.. table:: Sign-off timing of the top (ps)
+
+   ==============  ========  ========
+   Mode, corner    Setup     Hold
+   ==============  ========  ========
+   func SS         +8.5      +12.6
+   func FF         +166.8    +3.4
+   shift SS        +372.1    +12.6
+   shift FF        +649.9    +3.4
+   ==============  ========  ========
+
+The worst setup path is port 3's take register to ``u_core.port_onehot_q[2][3]``, and the worst hold path
+is ``cons3_ready`` to port 3's head register at the fast corner. The worst slew in the func SS report is
+303.9 ps against 320 ps. ``--record`` wrote the top's 24 figures to ``runs/signoff.csv``: setup +8.5 ps,
+hold +3.4 ps, 289.2 mW, 39,184 synthesized cells, 10,946.3 um2 of the top's cells and 96,910 timed
+endpoints. ``scripts/ir_sum.py`` on both levels' reports gives the top 1.192% (VDD) and 1.111% (VSS), and
+1.781% and 1.822% with the partition's.
+
+What was not run: the partition's sign-off on the current tree, and so a whole run of the top with a
+passing levels check; the hand-off views; a rebuild from an empty build folder.

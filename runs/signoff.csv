@@ -33,16 +33,16 @@ rxb_top,bench_single_vc_busy_rate,0.959
 rxb_top,bench_single_vc_idle_rate,0.98
 rxb_top,bench_slowready_port_gbps,489.6
 rxb_top,bench_throughput_gbps,542.6
-rxb_top,cell_area_um2,10907.4
+rxb_top,cell_area_um2,10946.3
 rxb_top,core_area_um2,247260
 rxb_top,die_area_um2,247260
 rxb_top,excepted_endpoints,44
 rxb_top,exceptions,4
-rxb_top,hold_slack_ns,0.006405
+rxb_top,hold_slack_ns,0.003369
 rxb_top,max_delays_ns,0.941
 rxb_top,period_ns,0.941
-rxb_top,power_mw,290.38
-rxb_top,setup_slack_ns,0.018142
-rxb_top,synth_cells,40627
-rxb_top,timed_endpoints,96786
-rxb_top,wire_length_um,2.07429e+06
+rxb_top,power_mw,289.169
+rxb_top,setup_slack_ns,0.008536
+rxb_top,synth_cells,39184
+rxb_top,timed_endpoints,96910
+rxb_top,wire_length_um,2.03216e+06
