@@ -30,9 +30,28 @@ key=$(cat $sources "$0" | sha256sum | cut -d' ' -f1)
 if [ ! -x "$build/obj/rxb_tb" ] || [ "$(cat "$build/key" 2>/dev/null)" != "$key" ]; then
   echo "bench: building rxb_tb with $num_vc VCs in $build"
   rm -f "$build/key"
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  rm -rf "$build/obj"
+  verilator --cc --exe --main --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     +define+RXB_NUM_VC=$num_vc --top-module rxb_tb -Mdir "$build/obj" -o rxb_tb \
     $sources > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "bench: build failed"; exit 1; }
+  # The bench's timed initial processes become coroutines, which the C++ compiler cannot split, and the main
+  # one holds every test inlined (over 100,000 lines). Their files are compiled without optimization, which
+  # takes half a minute where the default optimization takes most of the build; the design's evaluation
+  # keeps the default.
+  (
+    cd "$build/obj"
+    bench_files=$(grep -l '_eval_initial__TOP__Vtiming' Vrxb_tb___024root__*.cpp | grep -v '__Slow' || true)
+    [ -n "$bench_files" ] || { echo "bench: no file holds the bench's timed initial processes"; exit 1; }
+    old=""
+    for file in $bench_files; do
+      object=${file%.cpp}.o
+      echo "bench: compiling $file without optimization"
+      make -f Vrxb_tb.mk -o Vrxb_tb__pch.h.fast.gch OPT_FAST=-O0 VK_PCH_I_FAST="-include Vrxb_tb__pch.h" \
+        "$object" || exit 1
+      old="$old -o $object"
+    done
+    make -f Vrxb_tb.mk -j 4 $old
+  ) >> "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "bench: build failed"; exit 1; }
   echo "$key" > "$build/key"
 fi
 
