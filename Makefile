@@ -252,10 +252,10 @@ flat-timing-cases:
 	test $$failed -eq 0
 
 # The top testbench built at 12 VCs, for the cases that show only at the largest VC count: the last VC's
-# grant in the send cycle and the round robin with 11 backlogged VCs. The sign-off's bench runs 6 VCs. A % in
-# a run stands for a space between its arguments.
+# grant in the send cycle and the round robin with 11 backlogged VCs, and the status and credit runs at that
+# count. The sign-off's bench runs 6 VCs. A % in a run stands for a space between its arguments.
 BENCH_VC12_RUNS := +test=creditedge +test=batchgrant +test=vcstatus +test=turns%+max_cycles=200000 \
-  +test=slowready +test=config
+  +test=slowready +test=config +test=reservestatus +test=portstatus
 bench-vc12:
 	@failed=0; \
 	for run in $(BENCH_VC12_RUNS); do \
