@@ -101,22 +101,22 @@ The block's tree is built to these targets:
 * the block's own registers within 20 ps of the mean latency of the partitions' registers
 * the port registers within the sign-off's spread of each other, because every port budget counts from the registers' mean arrival
 
-The clock report of the final layout of commit ``3a155aa`` (``scripts/clock_report.tcl``), on the flow's own
-extraction, gives these arrivals after the ``clk`` pin:
+The clock report of run 31c's final layout, rebuilt on commit ``23f0cdf`` (``scripts/clock_report.tcl``), on the
+flow's own extraction, gives these arrivals after the ``clk`` pin:
 
 ===============================  ======================  ======================
 Clock pins                       Slow corner (ps)        Fast corner (ps)
 ===============================  ======================  ======================
-block's port registers           804.9 to 844.6          451.2 to 492.3
-block's registers, mean          819.4                   465.1
-partitions' registers, mean      815.5                   464.5
-partition clock pins             440.6 to 448.2          257.4 to 271.3
+block's port registers           776.5 to 802.7          436.8 to 467.5
+block's registers, mean          787.7                   454.9
+partitions' registers, mean      775.1                   437.0
+partition clock pins             400.8 to 405.0          233.9 to 238.4
 ===============================  ======================  ======================
 
 Balance your own launch and capture registers to the mean arrival of the block's registers.
-The port registers lie within 26.4 ps of their own mean at the slow corner and 26.7 ps at the fast one, and
-the block's registers meet the partitions' within 4.0 ps and 0.6 ps.
-The partition clock pins spread over 7.6 ps at the slow corner and 13.8 ps at the fast one, against their
+The port registers lie within 16.8 ps of their own mean at the slow corner and 20.5 ps at the fast one, and
+the block's registers meet the partitions' within 12.6 ps and 17.8 ps.
+The partition clock pins spread over 4.2 ps at the slow corner and 4.5 ps at the fast one, against their
 target of 15 ps, and the flat timing of the buses in Chatham-RXB Bus Plan, section Slack, includes that skew.
 These are arrivals without derates. The block's port budgets count from the register nearest the mean
 arrival of the block's own registers, as the block's sign-off and its flat timing take them. Where your
@@ -124,7 +124,7 @@ timing counts them from a register at the mean arrival of every register, the pa
 that mean; such a reference shares less of the port registers' clock path than one of the block's own
 registers does, so less of the 5% derates is given back (27.8 ps against 54.7 ps at ``cons2_vc[0]`` on
 run 22's layout), and there the consumer outputs missed by up to 19.8 ps (run record Flat timing: the port
-budgets' reference register). That was not measured again on the layout of commit ``3a155aa``.
+budgets' reference register). That was not measured again on later layouts.
 
 Reset
 -----
@@ -267,21 +267,21 @@ for that input's loads. The top's cells, wires, clock tree and constraints are t
 difference, model minus flat, is the error of the model's checks, delays and clock latency as the top sees
 them. A positive difference means that the model reads more slack than flat timing.
 
-.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on the build of commit ``3a155aa``
+.. table:: Partition pins, model against flat, slow corner (ps), ``make handoff-boundary`` on run 31c's layout, rebuilt on commit ``23f0cdf``
 
    ================  =====  =====  =============  ===================  ================  ==================  ===============
    Pins              Count  Timed  One view only  Setup, model / flat  Setup difference  Hold, model / flat  Hold difference
    ================  =====  =====  =============  ===================  ================  ==================  ===============
-   reset             8      8      0, 0           160.7 / 160.6        -0.2 to +0.1      261.0 / 261.1       -0.4 to -0.2
-   spine inputs      4800   4784   0, 0           40.5 / 40.4          +0.1 to +0.2      200.3 / 200.4       -0.3 to -0.2
-   spine outputs     216    184    0, 0           13.1 / 14.5          -2.6 to +0.1      84.9 / 84.9         -2.3 to +2.2
-   read bus inputs   16672  12504  0, 0           124.0 / 124.4        -0.8 to +0.0      159.4 / 159.8       -0.8 to +0.0
-   read bus outputs  16672  16632  0, 0           50.0 / 51.2          -3.0 to +1.0      85.6 / 85.6         -3.0 to +0.9
-   scan inputs       40     32     0, 0           107.4 / 154.5        -48.5 to +0.2     290.7 / 291.0       -48.8 to -0.2
-   scan outputs      32     32     0, 0           91.4 / 92.9          -48.5 to -0.6     253.0 / 252.9       -48.8 to +0.4
+   reset             8      8      0, 0           164.8 / 165.1        -0.2 to +0.2      217.3 / 217.5       -0.4 to -0.2
+   spine inputs      4800   4784   0, 0           21.7 / 21.5          +0.1 to +0.2      197.2 / 197.4       -0.3 to -0.2
+   spine outputs     216    184    0, 0           15.4 / 16.1          -2.5 to +0.5      134.5 / 134.6       -3.0 to +1.9
+   read bus inputs   16672  12504  0, 0           122.0 / 122.5        -0.8 to -0.2      151.1 / 151.5       -0.7 to +0.0
+   read bus outputs  16672  16632  0, 0           31.4 / 33.2          -2.9 to +5.2      116.8 / 117.2       -7.2 to +1.3
+   scan inputs       40     32     0, 0           114.2 / 162.9        -48.7 to +0.2     267.0 / 267.3       -48.5 to -0.3
+   scan outputs      32     32     0, 0           83.9 / 84.6          -48.7 to -0.7     235.3 / 235.1       -48.5 to +0.2
    ================  =====  =====  =============  ===================  ================  ==================  ===============
 
-At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 3.1 ps (typical) and 7.3 ps (fast) more setup slack than flat timing, and the spine outputs, up to 3.9 ps (typical) and 5.0 ps (fast); every pin where the model reads over 3 ps more holds at least 481 ps of setup slack flat.
+At the typical and fast corners the differences stay within the same bounds, but for the read-bus outputs, where the model reads up to 7.1 ps (typical) and 9.5 ps (fast) more setup slack than flat timing, and the spine outputs, up to 4.6 ps (typical) and 5.0 ps (fast); every pin where the model reads over 3 ps more holds at least 312 ps of setup slack flat.
 
 Count is the pins on a net over the eight partitions, and Timed those with a finite slack in both views. The
 same pins are timed in both views at every corner. The untimed ones are tied off (row number, the first row's
@@ -290,11 +290,18 @@ read-bus inputs), held by case analysis (``scan_en``) or without loads at the to
 group in each view.
 
 The models follow flat timing within 1 ps on every input but the scan inputs, and within 3.0 ps on every
-output at the slow corner. The
-scan differences of up to -48.8 ps are on the chains that leave a partition and return into it through the
+output at the slow corner but one read-bus output, ``u_bank7/rbn_data[504]``, where the model reads 5.2 ps
+more and flat timing leaves 327 ps of setup slack. The
+scan differences of up to -48.7 ps are on the chains that leave a partition and return into it through the
 top. A model can remove clock reconvergence pessimism only up to its clock pin, while flat timing also removes
 the partition's shared clock tree: on ``u_bank0``'s path from chain 2 into chain 3 at the slow corner the
 credit was 60.7 ps with the model and 99.2 ps flat on release 1.0's build. The model is pessimistic there, at setup and hold alike.
+
+The hand-off constraints of mode ``func``, timed when they are written with the partition's timing model and the
+place-and-route tool's own extraction of the top at the slow corner, read -0.2 ps of setup on run 31c's layout,
+on a credit adder path (``u_credit.pick_claim[0]`` to ``u_credit.room_borrow_room[11]``), and +20.2 ps of hold.
+The sign-off's timing of the same layout, with its own extraction, meets setup by +8.5 ps on another path, and
+flat timing by +8.2 ps. Whoever times the hand-off views with that tool's parasitics sees this one path miss.
 
 ``make handoff-boundary`` writes the slack of every pin in both views to ``build/handoff/boundary`` and the
 tables to ``table.rst``. The parasitics are the place-and-route tool's own extraction of each level, from

@@ -64,4 +64,6 @@ Top area is the top's own cells; partition area is the standard cells of one par
 with its sign-off in 2026-12-21-whole-signoff. The whole runs of commits ``3a155aa``, ``e973e0b`` and ``45a83f2``
 rebuilt run 27's layout, each from an empty build folder with the same final DEF and figures, with their
 sign-off in 2026-12-22-whole-signoff. The constraint check of flat timing is in 2026-12-22-flat-gaps. CI's
-equivalence proof of the placed partition netlist is in 2026-12-23-ci-equivalence.
+equivalence proof of the placed partition netlist is in 2026-12-23-ci-equivalence. Run 31c's layouts were
+rebuilt from an empty build folder on commit ``23f0cdf`` with the same final DEFs, and signed off at both
+levels, in 2026-12-23-clean-signoff.
