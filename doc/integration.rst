@@ -173,8 +173,8 @@ power pins                   ``VDD`` and ``VSS`` on M9, straps of 1.8 um every 5
 bump assumption              each rail's bumps 50.4 um apart both ways as 16 um pads, staggered between the
                              rails (see `Power bumps`_)
 static drop share            2% for the block's own grid, 1% for each partition, 3% per rail in all
-static drop measured         top 1.151% on VDD and 1.111% on VSS, partition 0.589% and 0.711%, 1.740% and
-                             1.822% in all (sign-off of commit ``3a155aa``, runs/2026-12-22-whole-signoff)
+static drop measured         top 1.192% on VDD and 1.111% on VSS, partition 0.589% and 0.711%, 1.781% and
+                             1.822% in all (sign-off of commit ``23f0cdf``, runs/2026-12-23-clean-signoff)
 ===========================  ==============================================================================
 
 A partition's current flows through the block's grid first, so the two drops add, and the sum must stay within the limit of each rail.
@@ -324,9 +324,6 @@ Not checked in the hand-off:
 Open
 ----
 
-* The partition is signed off (SIGNOFF PASS in release 1.0, commit ``a7267db``, with the release bars, and in
-  the whole runs of commits ``474bf55`` and ``3a155aa``). The block is not: the top's sign-off of commit
-  ``3a155aa`` is SIGNOFF OPEN with mutants open alone (25 of 30 caught, 26 needed), and slack 42 of 42,
-  electrical, drc, lvs, routing and ir passing (runs/2026-12-22-whole-signoff). Release 1.0 also had the slew
-  limit open.
+* Both levels are signed off (SIGNOFF PASS) on commit ``23f0cdf`` (runs/2026-12-23-clean-signoff). No release
+  has been cut from it; release 1.0 (commit ``a7267db``) had the top's mutants and slew limit open.
 * The flow's own GDS holds some cells twice; take the hand-off GDS.

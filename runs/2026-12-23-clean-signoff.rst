@@ -63,14 +63,33 @@ has ended, as ``make signoff`` orders them. ``--record`` of this run was not kep
 The levels check alone on the same build after the partition's run had ended
 (``--only levels``, its own folder) passed 1 of 1 in 56 s.
 
-A second whole run with the same command (``-j 12``) started once the partition's had ended. It had not
-ended when this section was written.
+A second whole run with the same command (``-j 12``) started once the partition's had ended. It took
+7,893 s and ended:
+
+::
+
+  PASS  slack        42 of 42 items passed, 4328 s
+  PASS  electrical   13 of 13 items passed, 4325 s
+  PASS  drc          3 of 3 items passed, 3995 s
+  PASS  lvs          7 of 7 items passed, 4068 s
+  PASS  ir           2 of 2 items passed, 6067 s
+  PASS  routing      5 of 5 items passed, 7893 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: ... power_mw=289.17 period_ns=0.941 setup_slack_ns=0.008536 hold_slack_ns=0.003369 ...
+  SIGNOFF PASS rxb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the partition's SIGNOFF PASS this is SIGNOFF PASS at both levels on the same tree. ``--record`` left
+``runs/signoff.csv`` unchanged, since every figure equals run 31c's sign-off (setup +8.5 ps at func SS, hold
++3.4 ps at func FF, 289.2 mW). ``scripts/ir_sum.py`` on both levels' reports gives the top 1.192% (VDD) and
+1.111% (VSS), and 1.781% and 1.822% with the partition's.
 
 Flat timing and own checks
 --------------------------
 
 ``scripts/flat_timing.tcl`` read the partition's sign-off folder and the netlist and extraction of the top's
-first run above, in both modes at both corners, and gave run 31c's figures:
+first run above, in both modes at both corners, and gave run 31c's figures. It ran again on the second run's
+folder, whose netlist is the same file and whose slow-corner extraction differs from the first's in its
+bytes, and gave the same figures:
 
 .. table:: Flat timing (ps)
 
